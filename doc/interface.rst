@@ -1,0 +1,242 @@
+=====================================
+Coincidence processor: interface
+=====================================
+
+This document gives what is seen at the coincidence processor's ports and
+registers, fully enough to verify the block from. Formats, arithmetic and
+timing rules that it refers to are in *Coincidence processor: specification
+and floorplan*. All ports are active high unless their name ends in ``_n``.
+
+Top ports
+=========
+
+=========================  =====  ======  ========  =========================================
+Port                       Dir    Width   Clock     Function
+=========================  =====  ======  ========  =========================================
+``cclk``                   in     1                 core clock, 100 MHz
+``rst_n``                  in     1       cclk      block reset, released on a cclk edge
+``sclk0`` .. ``sclk3``     in     1                 sector link clocks, 100 MHz +/-100 ppm
+``link<k>_data``           in     16      sclk<k>   link word
+``link<k>_valid``          in     1       sclk<k>   ``link<k>_data`` holds a word
+``link<k>_up``             in     1       sclk<k>   the link is up
+``triple_data``            out    64      cclk      finished triple
+``triple_valid``           out    1       cclk      ``triple_data`` holds a triple (no ready)
+``drain_data``             out    64      cclk      histogram word
+``drain_valid``            out    1       cclk      ``drain_data`` holds a word
+``drain_ready``            in     1       cclk      the receiver takes the word
+``axi_awaddr``             in     12      aclk      AXI4-Lite write address (byte)
+``axi_awvalid``            in     1       aclk
+``axi_awready``            out    1       aclk
+``axi_wdata``              in     32      aclk
+``axi_wstrb``              in     4       aclk      byte strobes; a register takes only full writes
+``axi_wvalid``             in     1       aclk
+``axi_wready``             out    1       aclk
+``axi_bresp``              out    2       aclk
+``axi_bvalid``             out    1       aclk
+``axi_bready``             in     1       aclk
+``axi_araddr``             in     12      aclk
+``axi_arvalid``            in     1       aclk
+``axi_arready``            out    1       aclk
+``axi_rdata``              out    32      aclk
+``axi_rresp``              out    2       aclk
+``axi_rvalid``             out    1       aclk
+``axi_rready``             in     1       aclk
+``aclk_phase``             out    1       cclk      high in the cclk cycle that starts with an aclk rising edge
+``scan_in``                in     20      chain's   scan chain inputs
+``scan_out``               out    20      chain's   scan chain outputs
+``scan_en``                in     1                 scan shift enable
+``test_mode``              in     1                 holds resets off and opens clock gates
+=========================  =====  ======  ========  =========================================
+
+A transfer on a port is never accepted while the logic behind it is in reset:
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the control
+reset is asserted, ``drain_valid`` is low while the core reset is asserted,
+and link words are not taken while the sector's sclk side is in reset or
+blocked.
+
+AXI4-Lite
+---------
+
+The slave serves one transaction at a time. It takes a write when it has
+both the address and the data, which may arrive in either order or together,
+and answers on the B channel. It takes a read on the AR channel and answers
+on the R channel. When a write (address and data) and a read are both
+waiting in one aclk cycle, the write is served first. Register writes take
+effect before the B response, and a read that follows the response returns
+the new value.
+
+A partition register access, a crystal table access and a histogram preset
+hold their response until the access has finished. Responses:
+
+==========  =========================================================
+``xresp``   Meaning
+==========  =========================================================
+0 OKAY      done
+2 SLVERR    the logic behind the register is in reset; nothing written
+3 DECERR    no register at that address; nothing written, reads 0
+==========  =========================================================
+
+A write with ``axi_wstrb`` other than ``4'hF`` answers SLVERR and writes
+nothing.
+
+Top registers
+=============
+
+Byte addresses 0x000 to 0x0FF. Reset values are 0 unless given. RO registers
+ignore writes (OKAY). Counters are 32 bits, wrap, and are cleared by the core
+reset. Reading a counter while the core reset is asserted answers SLVERR.
+
+=======  ====================  ====  ==================================================
+Address  Name                  Type  Fields
+=======  ====================  ====  ==================================================
+0x000    ``ID``                RO    32'h4350_0001
+0x004    ``CONTROL``           RW    [0] histogram enable; [1] core soft reset, reads 0
+0x008    ``STATUS``            RO    [3:0] sector k running; [4] drain busy
+0x00C    ``TIME_OFFSET``       RW    [19:0] added to ``core_time``
+0x010    ``LIFETIME_ORIGIN``   RW    [15:0] signed, fine units
+0x014    ``BIN_SHIFT``         RW    [3:0]
+0x018    ``GRID_ORIGIN``       RW    [9:0] x, [19:10] y, [29:20] z, signed mm
+0x01C    ``VOXEL_SHIFT``       RW    [2:0]
+0x020    ``DRAIN``             RW    write [0]=1 starts a drain, [1] clears each word after reading; reads [0] busy, [1] clear
+0x024    ``HIST_ADDR``         RW    [11:0] word number for a preset
+0x028    ``HIST_DATA_LO``      RW    preset word bits 31:0
+0x02C    ``HIST_DATA_HI``      RW    preset word bits 63:32
+0x030    ``HIST_PRESET``       WO    write 1: write the word; reads 0
+0x040    ``COUNT_TRIPLES``     RO    triples sent on ``triple_data``
+0x044    ``COUNT_SHARED``      RO    triples not sent because another had their release cycle
+0x048    ``COUNT_LATE``        RO    triples finished in or after their release cycle
+0x04C    ``COUNT_QUEUE_DROP``  RO    triples dropped at a full emission queue
+0x050    ``COUNT_HIST_DROP``   RO    increments dropped at a full bank queue
+0x054    ``COUNT_OUTSIDE``     RO    triples with bin or voxel out of range
+0x058    ``COUNT_MULTIPLE``    RO    triples with the multiple flag, sent or not
+=======  ====================  ====  ==================================================
+
+A soft reset written to ``CONTROL`` resets the core (not ``core_time``, the
+control registers or the partitions) and completes before the B response.
+
+A drain started while one is running is ignored. ``STATUS[4]`` falls after
+the last word has been taken on the drain port.
+
+Sector registers
+================
+
+Sector k's registers lie at byte address ``0x100 + 0x100*k + offset``. They
+are held in partition k and reached over its register bus. Configuration
+registers are cleared only by ``rst_n``. Counters are 32 bits and wrap. The
+core-side counters are cleared by the sector's core-side reset and the
+sclk-side counters by its sclk-side reset. Reading a counter of a side in
+reset answers SLVERR.
+
+=======  ======================  ====  ==============================================
+Offset   Name                    Type  Fields
+=======  ======================  ====  ==============================================
+0x00     ``ENERGY_511``          RW    [11:0] low, [27:16] high, keV
+0x04     ``ENERGY_PROMPT``       RW    [11:0] low, [27:16] high, keV
+0x08     ``PAIR_WINDOW``         RW    [11:0] fine units
+0x0C     ``PROMPT_WINDOW``       RW    [11:0] fine units
+0x10     ``SECTOR_CONTROL``      RW    [0] enable; [1] soft reset, reads 0
+0x14     ``SECTOR_STATUS``       RO    [2:0] reset sequence state; [3] link up; [4] running
+0x20     ``COUNT_ACCEPTED``      RO    accepted singles (core side)
+0x24     ``COUNT_LATE``          RO    singles dropped as late (core side)
+0x28     ``COUNT_EARLY``         RO    singles dropped as early (core side)
+0x2C     ``COUNT_EVICTED``       RO    live entries pushed out of the window (core side)
+0x30     ``COUNT_ENERGY``        RO    singles outside both energy windows (sclk side)
+0x34     ``COUNT_FIFO_FULL``     RO    singles dropped at a full FIFO (sclk side)
+0x38     ``COUNT_FRAMING``       RO    framing errors (sclk side)
+0x40     ``CRYSTAL_ADDR``        RW    [8:0] crystal
+0x44     ``CRYSTAL_DATA_LO``     RW    table word bits 31:0
+0x48     ``CRYSTAL_DATA_HI``     RW    table word bits 63:32
+0x4C     ``CRYSTAL_COMMAND``     WO    write 1: write the table word; 2: read it into the data registers
+=======  ======================  ====  ==============================================
+
+``SECTOR_STATUS[2:0]`` reads 0 run, 1 block and drain, 2 reset, 3 hold,
+4 release. A sector is *running* in state 0.
+
+A crystal command is served in the sector clock in a cycle in which the front
+end does not read the table, and its B response waits for it. While the
+sector's sclk side is in reset (which includes a stopped link) the command
+answers SLVERR and does nothing.
+
+Requests that meet
+==================
+
+=============================================  ====================================================
+Case                                           Outcome
+=============================================  ====================================================
+AXI write and read in one cycle                write first, then read
+Crystal command against a front-end lookup     the lookup goes first, the command waits one or more sclk cycles; the front end never stalls
+Crystal command while the sclk side is reset   SLVERR, nothing written or read
+Counter read while its side is in reset        SLVERR, reads 0
+Drain against increments on one bank           increments go first; a drain read takes a slot when the bank's queue is empty, and counts every increment finished before it
+Preset against increments on one word          in queue order through the pipeline; the preset overwrites what came before
+Two triples on one release cycle               lower anchor sector sent with shared flag; the other counted in ``COUNT_SHARED``, both histogrammed
+Same-tick singles of one sector                evaluated in key order in consecutive cycles; released by their own ticks
+Anchors of several sectors in one cycle        all accepted, queued in sector order
+Sector disable or soft reset in traffic        block, drain, reset, hold, release (specification, *Sector reset sequence*)
+Core soft reset in traffic                     triples in flight are lost; ``core_time`` runs on
+=============================================  ====================================================
+
+Partition ports
+===============
+
+Every partition port except the link ports is on cclk, and every one is
+registered inside the partition. The top registers its side too.
+
+=========================  =====  ======  =====================================================
+Port                       Dir    Width   Function
+=========================  =====  ======  =====================================================
+``sclk``                   in     1       sector link clock
+``link_data``              in     16      link word
+``link_valid``             in     1
+``link_up``                in     1
+``cclk``                   in     1
+``rst_n``                  in     1
+``core_time``              in     20      top's ``core_time``, one cycle late
+``sector_id``              in     2       tied at the top
+``next_due_data``          in     64      next sector's due single, from the spine
+``next_due_valid``         in     1
+``opposite_due_data``      in     64
+``opposite_due_valid``     in     1
+``previous_due_data``      in     64
+``previous_due_valid``     in     1
+``partner_time``           in     30      partner check query
+``partner_valid``          in     1
+``cfg_request``            in     1       register bus request, one cycle
+``cfg_write``              in     1
+``cfg_address``            in     6       register offset / 4
+``cfg_wdata``              in     32
+``due_data``               out    64      this sector's due single
+``due_valid``              out    1
+``own_prompt_count``       out    2       results for this sector's due single
+``own_prompt_entry``       out    64
+``next_prompt_count``      out    2       results for the next sector's due single
+``next_prompt_entry``      out    64
+``opposite_prompt_count``  out    2
+``opposite_prompt_entry``  out    64
+``previous_prompt_count``  out    2
+``previous_prompt_entry``  out    64
+``opposite_pair_count``    out    2       pair candidates of the opposite sector's due single
+``opposite_pair_found``    out    1       a partner exists
+``opposite_pair_entry``    out    64      the partner
+``partner_count``          out    2       answer to ``partner_time``
+``cfg_done``               out    1       register bus answer, one cycle
+``cfg_error``              out    1
+``cfg_rdata``              out    32
+``running``                out    1
+``scan_in``                in     3
+``scan_out``               out    3
+``scan_en``                in     1
+``test_mode``              in     1
+=========================  =====  ======  =====================================================
+
+``core_time`` reaches the partition's pin one cycle after the top's counter
+(a spine register). A due single on ``due_data`` in cycle c reaches the peers'
+``*_due_data`` pins in cycle c+1 (a spine register). The results for it
+appear on the result ports of every partition in cycle c + ``RESULT_LATENCY``.
+A partner query on ``partner_time`` in cycle q is answered on
+``partner_count`` in cycle q + ``PARTNER_LATENCY``.
+
+The register bus carries one access at a time. ``cfg_request`` is high for
+one cycle with the address, the write flag and data. ``cfg_done`` is high for
+one cycle some cycles later, with ``cfg_error`` and, for a read,
+``cfg_rdata``.

@@ -1,0 +1,516 @@
+=====================================================
+Coincidence processor: specification and floorplan
+=====================================================
+
+The coincidence processor takes singles from the four detector sectors of a
+multi-photon TOF-PET scanner, finds triples made of an opposite 511 keV pair
+and a prompt gamma, computes the positronium lifetime of each triple and
+histograms it per voxel. It serves all 2,048 crystals (512 per sector) and is
+one block of the scanner's acquisition ASIC, built in IHP SG13G2 and signed
+off at 100 MHz at the slow corner (1.08 V, 125 C).
+
+This document is the specification. The ports and registers are listed in
+the interface document (*Coincidence processor: interface*), the chip-level
+rules in *Coincidence processor: integration notes*, and the review findings
+in *Coincidence processor: design review*.
+
+Levels and names
+================
+
+============  ==========================  =====================================
+Level         Module                      Instances
+============  ==========================  =====================================
+Partition     ``sector``                  ``u_sector0`` to ``u_sector3``
+Top           ``coincidence_processor``   one
+============  ==========================  =====================================
+
+The partition is hardened once and placed four times. It takes no parameter
+override, so its sector number comes in on the tied input ``sector_id``.
+Sector k+1 (mod 4) is sector k's *next* sector, k+2 its *opposite* and k+3
+its *previous*. The timing modes are ``func`` and ``shift``.
+
+The constants below live in the package ``cp_pkg``.
+
+=====================  =======  ===================================================
+Constant               Value    Meaning
+=====================  =======  ===================================================
+``WINDOW_DEPTH``       24       entries of a sector's window
+``EVAL_DELAY``         56       E, cycles from a single's tick to its evaluation
+``LATE_LIMIT``         40       latest accepted arrival, cycles after the tick
+``EARLY_LIMIT``        16       earliest accepted arrival, cycles before the tick
+``EXPIRE_AGE``         90       age in cycles after which a window entry is cleared
+``RELEASE_DELAY``      96       cycles from a triple's latest tick to its output
+``WINDOW_MAX``         4095     largest pair or prompt window, in fine units
+``RESULT_LATENCY``     4        partition, due single to match results
+``PARTNER_LATENCY``    3        partition, partner query to partner count
+=====================  =======  ===================================================
+
+Time, singles and links
+=======================
+
+Time is counted in *ticks* of one cclk cycle (10 ns) and *fine units* of
+10 ns / 1024 (9.766 ps). A time stamp is a 20-bit tick and a 10-bit fine time,
+which together form the 30-bit time ``t = tick * 1024 + fine``. Ticks wrap
+every 2^20 cycles (10.49 ms), so every time difference in this block is taken
+modulo 2^30 (or 2^20 for ticks) and read as a signed number. No two times that
+the block compares lie more than a few hundred ticks apart, so the difference
+is always exact.
+
+Core time
+---------
+
+``core_time`` is a 20-bit counter in the top. It is reset by ``rst_n`` alone
+and never by a soft reset. Let R be the first cclk rising edge at which
+``rst_n`` is sampled high. In the cycle that begins at edge R+2, ``core_time``
+equals ``TIME_OFFSET`` (0 after reset), and it increments by one at every
+later edge. A write to ``TIME_OFFSET`` changes ``core_time`` by the difference
+between the new and old offset from the second cycle after the write reaches
+the top, so software normally writes it once, before the links start. The
+singles' ticks share the epoch of ``core_time``. The chip releases ``rst_n``
+on a cclk edge together with the scanner's time stamp counters, and ``rst_n``
+has input delays on cclk so that this cycle is fixed (see the integration
+notes).
+
+A copy of ``core_time`` is sent to every partition through registers. Each
+partition compensates the copy's lag, so every rule below is stated in the
+top's ``core_time``.
+
+Link words
+----------
+
+Each link carries 16-bit words on ``link_data``, one word per sclk cycle in
+which ``link_valid`` is high. A single is four words. Bit 15 marks the first.
+
+====  =========  =================================================
+Word  Bit 15     Bits 14 to 0
+====  =========  =================================================
+w0    1          [8:0] crystal index (0 to 511), [14:9] ignored
+w1    0          [14:0] tick[19:5]
+w2    0          [14:10] tick[4:0], [9:0] fine time
+w3    0          [11:0] raw energy, [14:12] ignored
+====  =========  =================================================
+
+Words may have gaps between them (``link_valid`` low). A w0 that arrives while
+a single is incomplete discards the incomplete single and counts a framing
+error. A word with bit 15 low while no single is in progress is discarded and
+counted as a framing error. A link therefore delivers at most one single every
+four sclk cycles, 25 M singles/s at its peak.
+
+The *arrival* of a single is the sclk rising edge that samples its w3 into
+the partition's input register. Its *arrival cycle* a is the value of
+``core_time`` in the cclk cycle that contains that edge. Its *lateness* is
+``a - tick``, with the tick after offset correction.
+
+Crystal table
+-------------
+
+Each partition holds a 512x64 crystal table, indexed by crystal.
+
+=========  ======  ==================================================
+Bits       Field   Meaning
+=========  ======  ==================================================
+[63:52]    offset  time offset, signed, fine units
+[51:40]    gain    energy gain, unsigned, 2 integer and 10 fraction bits
+[39:30]    x       crystal position, signed millimetres
+[29:20]    y       crystal position, signed millimetres
+[19:10]    z       crystal position, signed millimetres
+[9:0]              stored and read back, unused
+=========  ======  ==================================================
+
+Front end
+---------
+
+For each complete single the front end computes, in the sector clock:
+
+1. The corrected time ``t' = (tick * 1024 + fine + offset) mod 2^30``, whose
+   upper 20 bits are the corrected tick and lower 10 bits the corrected fine
+   time.
+2. The energy ``e = min((raw * gain) >> 10, 4095)`` in keV.
+3. The class: 511 keV if ``E511_LO <= e <= E511_HI``, otherwise prompt if
+   ``EPROMPT_LO <= e <= EPROMPT_HI``. A single in neither window is counted as
+   an energy reject and dropped.
+
+It then writes the single into the FIFO. A full FIFO drops the single and
+counts it. While ``link_up`` is low, or while the front end is blocked by the
+sector's reset sequence (below), it writes nothing and discards any
+incomplete single.
+
+The single
+----------
+
+A single is 64 bits from the FIFO on.
+
+=========  ======  ==============================================
+Bits       Field   Meaning
+=========  ======  ==============================================
+[63:44]    tick    corrected tick
+[43:34]    fine    corrected fine time
+[33]       class   1: 511 keV, 0: prompt
+[32:23]    x       signed millimetres, from the crystal table
+[22:13]    y
+[12:3]     z
+[2:1]      sector  the sector's ``sector_id``
+[0]                0
+=========  ======  ==============================================
+
+The *key* of a single is its 30-bit time followed by its sector number.
+Singles are ordered by key. Two singles of one sector with equal times are
+ordered by arrival.
+
+Window unit
+===========
+
+Acceptance
+----------
+
+The window unit pops at most one single per cycle from the FIFO. A single with
+lateness greater than ``LATE_LIMIT`` is counted as late and dropped. A single
+whose tick lies more than ``EARLY_LIMIT`` ticks ahead of its arrival cycle is
+counted as early and dropped. Every other single is *accepted*, counted, and
+inserted into the window.
+
+The window unit measures lateness at the pop, from ``core_time`` less the
+front end's fixed latency. The FIFO's pointer synchronizer adds zero or one
+cycle, so the measured lateness is the true one or one more. A single that is
+39 or fewer cycles late is always accepted, one that is 41 or more is always
+dropped, and one that is exactly 40 cycles late may go either way. Tests keep
+their singles off 40 except where they aim at it.
+
+The window
+----------
+
+The window holds up to ``WINDOW_DEPTH`` accepted singles in flip-flops,
+sorted by key. An entry is cleared once ``core_time - tick`` exceeds
+``EXPIRE_AGE``. When a single arrives at a full window, the oldest entry is
+pushed out. That entry is always expired at the specified link rate; if it is
+not, the window counts an eviction. The window is empty after the sector's
+core-side reset.
+
+Evaluation
+----------
+
+Every 511 keV entry is *evaluated* exactly once, in key order, in the first
+cycle in which ``core_time - tick >= EVAL_DELAY`` and no older 511 keV entry
+of the sector is waiting. It is then the sector's *due single* for that cycle
+and leaves on ``due_data``. Prompt entries are never evaluated. At most one
+single per sector is due in a cycle. A sector that receives several 511 keV
+singles with one tick evaluates them in consecutive cycles.
+
+Matching
+--------
+
+Each partition compares four due singles every cycle against its own entries:
+its own due single and those of its next, opposite and previous sectors. The
+three peers' due singles come through the top's spine registers, and the
+partition delays its own by the same amount. For a due single S of sector s
+and an entry N of partition p, let ``d = t(N) - t(S)``.
+
+- N is a *prompt match* if N is a prompt and ``|d| <= PROMPT_WINDOW``.
+- If p is the opposite of s, N is a *pair candidate* if N is 511 keV and
+  ``|d| <= PAIR_WINDOW``, and an *earlier pair candidate* if, in addition,
+  N's key is below S's.
+
+The windows are those of partition p. Software sets them equal in all four
+sectors, and the reference model assumes so.
+
+For each of the four due singles the partition returns:
+
+- the number of prompt matches, saturated at 2 (0, 1, or 2 meaning two or
+  more), and the earliest prompt match by key;
+- for its opposite's due single only, the number of pair candidates on both
+  sides of S, saturated at 2, and the latest earlier pair candidate by key,
+  which is S's *partner*.
+
+A due single's results reach the partition's ports ``RESULT_LATENCY`` cycles
+after it appears on its own sector's ``due_data``.
+
+Partner check
+-------------
+
+Whether the partner Y has a second candidate of its own can only be judged in
+the anchor's sector. The top therefore sends the partner's time back to the
+anchor's partition on ``partner_time``. That partition counts its 511 keV
+entries within ``PAIR_WINDOW`` of Y on both sides, saturated at 2, and
+returns the count on ``partner_count`` ``PARTNER_LATENCY`` cycles later. The
+anchor itself is always among them, so the count is at least 1.
+
+Budgets
+-------
+
+The evaluation delay E must let every single that can join a triple arrive
+and reach the window before the comparison. A candidate of S has a tick at
+most ``WINDOW_MAX`` fine units (under 4 ticks) after S's tick, arrives at
+most ``LATE_LIMIT`` cycles after its tick, and needs F cycles from its
+arrival to the window. The comparison takes place two cycles after S is due.
+So ``E + 2 >= 4 + 40 + F``, and with the front end's F of at most 14 cycles,
+E = 56 holds.
+
+An entry is needed until the last partner check that can name it: its
+anchor is due at most 4 ticks later plus the sector's evaluation backlog
+(at most 10 cycles, for eleven singles of one tick arriving four cycles
+apart), and the partner check runs about 10 cycles after that. That is at
+most 4 + 4 + 56 + 10 + 10 = 84 cycles after its tick, which ``EXPIRE_AGE``
+of 90 covers. At one single every four cycles, at most
+(90 - 8) / 4 + 1 = 22 singles arrive while an entry is needed (8 cycles is
+the front end's shortest latency), so a window of 24 never pushes out a live
+entry. The planned 16 entries would hold windows of about one tick only.
+
+A triple must be finished before its release cycle, 96 cycles after its
+latest tick. From the anchor's evaluation the path takes
+``RESULT_LATENCY``, the assembler, the queue in front of the emission-time
+unit and that unit's pipeline, P cycles in all (P is stated with the
+pipeline in *Emission-time unit*). The condition is ``E + P + backlog <= 96``.
+A triple that misses it is counted as late and histogrammed but not sent.
+
+Triple assembler
+================
+
+A triple is anchored on the later 511 keV single of its pair by key. Every
+due 511 keV single S of sector s is an anchor candidate. The top takes, from
+the partitions' results for S:
+
+- the partner Y and the pair count from the opposite partition;
+- the prompt counts and earliest prompt matches of all four partitions.
+
+S forms a triple if it has a partner and at least one prompt match in any
+sector. The triple's prompt G is the earliest of the four partitions' prompt
+matches by key. The *multiple* flag is set if any of these holds:
+
+- S has two or more pair candidates;
+- Y has two or more pair candidates (the partner check);
+- the prompt counts add up to two or more.
+
+Prompts never anchor. All four sectors' anchors of one cycle are accepted,
+and enter the emission queue in sector order. The queue holds 8 triples; a
+triple that finds it full is dropped and counted.
+
+Emission-time unit
+==================
+
+The unit takes one triple per cycle. All arithmetic is on integers; ``>>``
+is an arithmetic shift (rounding toward minus infinity) and ``isqrt`` is the
+integer square root rounded down. X is the anchor, Y the partner and G the
+prompt, with positions in millimetres and times in fine units.
+
+1. ``dtY = t(Y) - t(X)`` (from -4095 to 0) and ``dtG = t(G) - t(X)``
+   (from -4095 to 4095).
+2. ``d = Y - X`` per axis, and ``L = isqrt(dx^2 + dy^2 + dz^2)``, the line
+   length.
+3. ``n = -dtY * 2998``. 2998 is the light path of one fine unit in
+   millimetres, times 1024.
+4. ``s = 0`` if L is 0, otherwise ``s = min(n / (8 * L), 128)`` rounded down.
+   s is the emission point's offset from the line's middle, as a fraction of
+   d in units of 1/256.
+5. ``w = 128 + s``, and the emission point is ``P = X + ((d * w) >> 8)`` per
+   axis. P lies on the line, on Y's side of the middle.
+6. ``g = G - P`` per axis, and ``D = isqrt(gx^2 + gy^2 + gz^2)``, the
+   prompt's flight path.
+7. The annihilation time relative to X is
+   ``(dtY >> 1) - ((L * 350) >> 11)``, and the prompt's emission time
+   ``dtG - ((D * 350) >> 10)``. 350/2048 is 1/(2c) in fine units per
+   millimetre.
+8. The lifetime is the annihilation time less the emission time, a signed
+   16-bit number of fine units.
+9. The bin is ``(lifetime - LIFETIME_ORIGIN) >> BIN_SHIFT`` and must lie in
+   0 to 31.
+10. The voxel index per axis is ``(P - GRID_ORIGIN) >> VOXEL_SHIFT`` and must
+    lie in 0 to 7. The voxel number is ``vz * 64 + vy * 8 + vx``.
+
+A triple whose bin or voxel is out of range is sent but not histogrammed,
+and counted.
+
+The pipeline is P = 30 cycles or fewer from the due single to the release
+store, of which ``RESULT_LATENCY`` plus the top's input register is 5, the
+assembler 2, and the emission unit the rest. With E = 56 this leaves 10
+cycles for the evaluation backlog and the queue.
+
+Triple format
+-------------
+
+=========  ================================================================
+Bits       Field
+=========  ================================================================
+[63:48]    lifetime, signed fine units
+[47:38]    emission point x, signed millimetres
+[37:28]    emission point y
+[27:18]    emission point z
+[17:13]    bin (valid when bit 12 is set)
+[12]       histogrammed: voxel and bin in range
+[11:10]    anchor's sector
+[9:8]      prompt's sector
+[7]        multiple
+[6]        shared: another triple had the same release cycle and was not sent
+[5:0]      latest tick, bits 5 to 0
+=========  ================================================================
+
+Release store
+=============
+
+The release store holds finished triples by release cycle, the latest tick
+of the anchor, partner and prompt plus ``RELEASE_DELAY``. It has 64 slots,
+one per release cycle modulo 64. ``triple_valid`` is high with
+``triple_data`` in exactly the cycle in which ``core_time`` equals the
+release cycle.
+
+When two triples have one release cycle, the one whose anchor has the lower
+sector number is sent, with the shared flag set. If both anchors are in one
+sector, the one evaluated first is sent. The other triple is counted and not
+sent. Both are histogrammed. A triple that is finished in or after its
+release cycle is counted as late and not sent.
+
+Histogram
+=========
+
+The histogram holds 16,384 saturating 16-bit bins, 32 per voxel of the 8x8x8
+grid, in four banks of 1024 64-bit words. A bin's 14-bit number is
+``voxel * 32 + bin``. Its word number is ``{voxel, bin[4:2]}`` (12 bits) and
+its lane within the word ``bin[1:0]`` (lane j in bits 16j+15 to 16j). The
+word lies in bank ``bin[3:2]`` at bank address ``{voxel, bin[4]}``, so a
+point source spreads over the four banks by lifetime.
+
+A finished triple that is histogrammed becomes an increment request as it
+leaves the emission-time unit, whether it is sent or not, while the
+histogram is enabled. Each bank:
+
+- keeps a queue of 4 requests. A request for a word that is already queued
+  and not yet started is merged into that entry, which holds a count of up
+  to 7 for each of the word's four lanes. A request that finds the queue
+  full and nothing to merge with is dropped and counted.
+- reads on even cycles and writes on odd cycles of a free-running phase, so
+  one read-modify-write finishes every two cycles. A word is read, captured
+  in the next cycle, incremented (each lane saturating at 65535) into the
+  write-data register, and written on the following odd cycle.
+- forwards the write-data register in place of the memory's output when the
+  word just read is the one being written, so back-to-back requests for one
+  word count exactly.
+
+Drain
+-----
+
+A drain, started from ``DRAIN``, reads all 4096 words in order of word
+number and sends each on ``drain_data`` with ``drain_valid``, waiting for
+``drain_ready``. With the clear bit set, each word is written to zero in the
+same read-modify-write, so every increment is counted in exactly one drain.
+Drain reads and presets go through the same pipeline and forward as
+increments, and take a bank's slot only when its queue is empty.
+
+Preset
+------
+
+Software can write any word through ``HIST_PRESET``. The write goes through
+the bank pipeline like an increment.
+
+Clocks
+======
+
+============================  ==========  ==================  =====================
+Clock                         func        shift               Domain
+============================  ==========  ==================  =====================
+``sclk0`` to ``sclk3``        9.999 ns    40 ns               front end, FIFO write
+``cclk``                      10 ns       40 ns               core
+``aclk`` (generated)          20 ns       40 ns (equals cclk) AXI, control
+============================  ==========  ==================  =====================
+
+The sclk domains and cclk are asynchronous. aclk is cclk through a clock gate
+that opens every other cycle, so it rises on every second cclk rising edge
+and paths between cclk and aclk are timed. ``aclk_phase`` is registered on
+cclk and is high in the cclk cycle that starts with an aclk rising edge, so
+the chip's AXI master can run on cclk.
+
+Clock gates sit behind the wrapper ``clock_gate`` on ``sg13g2_slgcp_1``,
+whose test enable is ``test_mode``. The instantiated gates are:
+
+- aclk, on cclk at the root;
+- each sector's core side, open while the sector is enabled or in its reset
+  sequence;
+- the histogram banks, open while the histogram is enabled or a drain or
+  preset is running.
+
+Synthesis infers further gates on register enables.
+
+Resets
+======
+
+Every reset is asserted asynchronously at its flops and released through its
+own synchronizer (``reset_sync``, two flops).
+
+====================  ==============================================  ==========
+Reset                 Asserted by                                     Released on
+====================  ==============================================  ==========
+Core time             ``rst_n`` low                                   cclk
+Core                  ``rst_n`` low, core soft reset                  cclk
+Control               ``rst_n`` low                                   aclk
+Sector configuration  ``rst_n`` low                                   cclk
+Sector core side      ``rst_n`` low, the sector's reset sequence      cclk
+Sector sclk side      ``rst_n`` low, the sector's reset sequence      sclk
+====================  ==============================================  ==========
+
+The core reset clears the triple assembler, emission-time unit, release
+store, histogram pipelines (not the histogram memory) and the top's
+counters. The control reset clears the AXI slave and the top's registers.
+The sector configuration reset clears the partition's registers (energy and
+match windows, enable, crystal access registers), which survive link drops.
+
+Sector reset sequence
+---------------------
+
+A state machine in each partition, on the ungated cclk and reset only by
+the sector configuration reset, takes the sector through a drop and rejoin.
+Its causes are ``link_up`` low (brought onto cclk), the sector being
+disabled, and a sector soft reset.
+
+1. *Block.* The front end stops writing at once, and discards an incomplete
+   single. For a link drop it does so itself when ``link_up`` falls. For the
+   other causes the state machine raises a block request that the front end
+   takes through a synchronizer.
+2. *Drain.* For ``EXPIRE_AGE`` plus 16 cycles the core side goes on: it pops
+   what is in the FIFO, evaluates its due singles and answers its peers. So
+   every single that the sector accepted before the cause is still used by
+   the other sectors' triples.
+3. *Reset.* The core side's reset is asserted on a cclk edge, which clears
+   its outputs between two of the top's capture edges. The sclk side's reset
+   is requested at the same time. It is asserted asynchronously and so
+   takes effect with sclk stopped, and clears the FIFO's write pointer. The
+   state machine waits until the sclk side reports that it is in reset.
+4. *Hold.* Both sides stay in reset while the cause lasts: while the link is
+   down or the sector is disabled, and for 16 cycles after a soft reset.
+5. *Release.* Once ``link_up`` is high and the sector enabled, the sclk
+   side's reset request is dropped. It releases after two sclk edges and
+   reports so. The core side's reset is then released, last, with FIFO and
+   window empty, and the block is lifted.
+
+A receiver drops ``link_up`` 8 sclk cycles before stopping its clock and
+raises it after 64 stable cycles. The sector rejoins at most
+106 + 10 + 6 + 6 cycles after ``link_up`` rises or the cause ends, well
+inside 2,000 cclk cycles.
+
+Singles that complete at the pins while the sector is blocked or in reset
+are lost and not counted. A sector whose core side is in reset has
+``due_valid`` low and all its counts zero, so the top needs no separate
+mask. The sector's core-side clock gate closes only while the sector is
+disabled and held in reset.
+
+Scan
+====
+
+In ``shift`` mode ``test_mode`` holds every reset off and opens every clock
+gate, and ``scan_en`` is 1. Chains never mix clocks, hold at most 1,000
+flops, and never end on a synchronizer's first stage. The partition has three
+chains (``scan_in[2:0]``): chain 0 on sclk, chains 1 and 2 on cclk. The top
+brings the partitions' chains to ``scan_in[11:0]`` and ``scan_out[11:0]``
+(sector k on bits 3k to 3k+2) and has eight chains of its own on bits 12 to
+19: one on aclk, seven on cclk.
+
+Size
+====
+
+The figures below are the first synthesis's, recorded in the run records.
+The plan estimated 15,000 cells per partition and 18,000 for the top.
+
+Floorplan
+=========
+
+The die is a rectangle of about 1.3:1 with the four partitions in a column
+along the west edge, sector 0 at the north, and channels of at most 40 um
+between them. The floorplan section is completed from the first synthesis
+(see the run records).
