@@ -63,9 +63,10 @@ Core time
 and never by a soft reset. Let R be the first cclk rising edge at which
 ``rst_n`` is sampled high. In the cycle that begins at edge R+2, ``core_time``
 equals ``TIME_OFFSET`` (0 after reset), and it increments by one at every
-later edge. A write to ``TIME_OFFSET`` changes ``core_time`` by the difference
-between the new and old offset from the second cycle after the write reaches
-the top, so software normally writes it once, before the links start. The
+later edge. ``core_time`` is the count of cycles since then plus
+``TIME_OFFSET``, so a write to ``TIME_OFFSET`` moves it by the difference
+between the new and old offset from the cycle after the register takes the
+new value. Software normally writes it once, before the links start. The
 singles' ticks share the epoch of ``core_time``. The chip releases ``rst_n``
 on a cclk edge together with the scanner's time stamp counters, and ``rst_n``
 has input delays on cclk so that this cycle is fixed (see the integration
@@ -319,10 +320,11 @@ prompt, with positions in millimetres and times in fine units.
 A triple whose bin or voxel is out of range is sent but not histogrammed,
 and counted.
 
-The pipeline is P = 30 cycles or fewer from the due single to the release
-store, of which ``RESULT_LATENCY`` plus the top's input register is 5, the
-assembler 2, and the emission unit the rest. With E = 56 this leaves 10
-cycles for the evaluation backlog and the queue.
+From the due single to the release store the path takes P = 19 cycles
+without queue wait: 5 to the top's aligned inputs, 2 in the assembler and
+the queue, and 12 in the emission-time unit. With E = 56 a triple whose
+anchor holds the latest tick can wait 96 - 56 - 19 = 21 cycles for the
+evaluation backlog and the queue before it is late.
 
 Triple format
 -------------
@@ -347,8 +349,11 @@ Release store
 =============
 
 The release store holds finished triples by release cycle, the latest tick
-of the anchor, partner and prompt plus ``RELEASE_DELAY``. It has 64 slots,
-one per release cycle modulo 64. ``triple_valid`` is high with
+of the anchor, partner and prompt plus ``RELEASE_DELAY``. It has 32 slots,
+one per release cycle modulo 32. A triple is finished at least E plus the
+shortest path (19 cycles) after its anchor's tick, and its release cycle is
+at most 4 ticks after that tick plus 96, so it waits at most 25 cycles and
+32 slots never alias. ``triple_valid`` is high with
 ``triple_data`` in exactly the cycle in which ``core_time`` equals the
 release cycle.
 
