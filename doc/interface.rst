@@ -42,8 +42,8 @@ Port                       Dir    Width   Clock     Function
 ``axi_rvalid``             out    1       aclk
 ``axi_rready``             in     1       aclk
 ``aclk_phase``             out    1       cclk      high in the cclk cycle that starts with an aclk rising edge
-``scan_in``                in     20      chain's   scan chain inputs
-``scan_out``               out    20      chain's   scan chain outputs
+``scan_in``                in     32      chain's   scan chain inputs
+``scan_out``               out    32      chain's   scan chain outputs
 ``scan_en``                in     1                 scan shift enable
 ``test_mode``              in     1                 holds resets off and opens clock gates
 =========================  =====  ======  ========  =========================================
@@ -223,8 +223,8 @@ Port                       Dir    Width   Function
 ``cfg_error``              out    1
 ``cfg_rdata``              out    32
 ``running``                out    1
-``scan_in``                in     3
-``scan_out``               out    3
+``scan_in``                in     5
+``scan_out``               out    5
 ``scan_en``                in     1
 ``test_mode``              in     1
 =========================  =====  ======  =====================================================

@@ -500,11 +500,14 @@ Scan
 
 In ``shift`` mode ``test_mode`` holds every reset off and opens every clock
 gate, and ``scan_en`` is 1. Chains never mix clocks, hold at most 1,000
-flops, and never end on a synchronizer's first stage. The partition has three
-chains (``scan_in[2:0]``): chain 0 on sclk, chains 1 and 2 on cclk. The top
-brings the partitions' chains to ``scan_in[11:0]`` and ``scan_out[11:0]``
-(sector k on bits 3k to 3k+2) and has eight chains of its own on bits 12 to
-19: one on aclk, seven on cclk.
+flops, and never end on a synchronizer's first stage. The first synthesis
+has about 550 sclk flops and 3,000 cclk flops per partition, and about 300
+aclk flops and 9,500 cclk flops in the top. So the partition has five chains
+(``scan_in[4:0]``): chain 0 on sclk and chains 1 to 4 on cclk, about 750
+flops each. The top brings the partitions' chains to ``scan_in[19:0]`` and
+``scan_out[19:0]`` (sector k on bits 5k to 5k+4) and has twelve chains of
+its own on bits 20 to 31: chain 20 on aclk and chains 21 to 31 on cclk,
+about 870 flops each.
 
 Size
 ====

@@ -214,8 +214,8 @@ module coincidence_processor
     .cfg_error(partition_cfg_error[0]),
     .cfg_rdata(partition_cfg_rdata[0]),
     .running(partition_running[0]),
-    .scan_in(scan_in[2:0]),
-    .scan_out(scan_out[2:0]),
+    .scan_in(scan_in[0*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
+    .scan_out(scan_out[0*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
@@ -259,8 +259,8 @@ module coincidence_processor
     .cfg_error(partition_cfg_error[1]),
     .cfg_rdata(partition_cfg_rdata[1]),
     .running(partition_running[1]),
-    .scan_in(scan_in[5:3]),
-    .scan_out(scan_out[5:3]),
+    .scan_in(scan_in[1*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
+    .scan_out(scan_out[1*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
@@ -304,8 +304,8 @@ module coincidence_processor
     .cfg_error(partition_cfg_error[2]),
     .cfg_rdata(partition_cfg_rdata[2]),
     .running(partition_running[2]),
-    .scan_in(scan_in[8:6]),
-    .scan_out(scan_out[8:6]),
+    .scan_in(scan_in[2*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
+    .scan_out(scan_out[2*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
@@ -349,8 +349,8 @@ module coincidence_processor
     .cfg_error(partition_cfg_error[3]),
     .cfg_rdata(partition_cfg_rdata[3]),
     .running(partition_running[3]),
-    .scan_in(scan_in[11:9]),
-    .scan_out(scan_out[11:9]),
+    .scan_in(scan_in[3*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
+    .scan_out(scan_out[3*SECTOR_SCAN_CHAINS +: SECTOR_SCAN_CHAINS]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );

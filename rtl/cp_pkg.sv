@@ -22,8 +22,8 @@ package cp_pkg;
   localparam int TRIPLE_BITS = 64;
 
   // scan chains
-  localparam int SECTOR_SCAN_CHAINS = 3;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SECTOR_SCAN_CHAINS = 5;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = 4 * SECTOR_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // single fields
