@@ -1,0 +1,26 @@
+# Implementation tools and their options, included by the Makefile
+
+THREADS ?= 8
+
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# place and route, and its abstract views
+PNR_TOOL := laypnr
+PNR_RUN = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+
+# open tools for pictures and views that the router's database can't give
+OPENROAD := openroad
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit
+
+# simulation and equivalence
+SIM_TOOL := poppy
+SIM_RUN = $(SIM_TOOL) sim
+EQUIV_TOOL := eqcheck
+
+# folder of the sign-off helper that the SDC may source
+SDC_HELPER_DIR := /opt/signoff
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
