@@ -1,0 +1,58 @@
+# Coincidence processor top: sizes and settings by stage
+
+# floorplan
+set utilization 0.52
+set core_margin {10.08 11.34}
+set site CoreSite
+# Ten rows between partitions keeps them on the row grid, under the 40 um
+# that the channels may take.
+set channel 37.8
+set partition_gap 10.08
+# The spine carries about 750 wires at its busiest cut on Metal2 and Metal4,
+# which give 4.2 tracks per um together. At half the tracks that is 360 um.
+set spine_width 360.0
+set aspect_limits {1.15 1.5}
+
+# macros
+set partition_cell sector
+set bank_cell RM_IHPSG13_1P_1024x64*
+set halo 10.0
+set pin_halo 20.0
+set partition_halo 5.0
+# between the two banks of a pair, for their bank logic
+set bank_band 90.72
+# partition pins that carry no data across the spine
+set spine_excluded_pins {cclk sclk rst_n scan_* test_mode sector_id*}
+# guide for the control registers
+set control_clock aclk
+set control_height 151.2
+
+# pins
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set east_ports {triple_* drain_*}
+set north_ports {axi_* aclk_phase cclk rst_n}
+set south_ports {scan_* test_mode}
+set east_pin_span 400.0
+
+# power grid, the Metal1 and Metal5 parts as in the partition
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_rows_apart 9
+set macro_strap_pitch 20.0
+
+# routing
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# placement
+set placement_density 0.55
+
+# scan chains of the top's own flops: port bit and clock of each
+set scan_chains {
+  {20 aclk} {21 cclk} {22 cclk} {23 cclk} {24 cclk} {25 cclk}
+  {26 cclk} {27 cclk} {28 cclk} {29 cclk} {30 cclk} {31 cclk}
+}
+set chain_limit 1000
+set synchronizer_first_stages {*stage1*}
