@@ -512,13 +512,65 @@ about 870 flops each.
 Size
 ====
 
-The figures below are the first synthesis's, recorded in the run records.
-The plan estimated 15,000 cells per partition and 18,000 for the top.
+The first synthesis (run record r01) gives these counts at the slow corner.
+
+=========================  =========  ===============  ==========  ===========
+Level                      Cells      Without buffers  Registers   Planned
+=========================  =========  ===============  ==========  ===========
+sector (each of four)      36,767     31,447           3,549       15,000
+coincidence_processor      44,000     40,923           9,820       18,000
+=========================  =========  ===============  ==========  ===========
+
+The block holds about 191,000 cells where the plan estimated 78,000. The
+window depth cannot come down to meet the estimate, because the window
+budget above needs 22 entries and the accepted range ends at 24. Most of the
+partition is the window: 24 entries of about 930 cells (an insertion
+compare, expiry, four compare lanes and the partner lane) and six priority
+selects of 61 bits. The planned sizes are corrected to these figures.
 
 Floorplan
 =========
 
-The die is a rectangle of about 1.3:1 with the four partitions in a column
-along the west edge, sector 0 at the north, and channels of at most 40 um
-between them. The floorplan section is completed from the first synthesis
-(see the run records).
+The partitions stand in a column along the west edge, sector 0 at the north,
+with channels of 37.8 um (10 rows) between them. Each partition follows its
+data flow from west to east. The crystal table sits at the west end on the
+north edge, beside the link pins. The two FIFO SRAMs sit in the middle, one
+on the north edge and one on the south edge, mirrored so that both pin edges
+face the band between them, where the FIFO's registers are placed. The
+window unit fills the east end next to the east pins. Every SRAM's halo is a
+placement blockage.
+
+A partition's core is sized from its cells and SRAMs at 52% starting
+utilization and a width 3.4 times its height, which makes four of them with
+their channels as tall as the top needs for its banks:
+
+=====================  ===============  ==================================
+Quantity               Value            From
+=====================  ===============  ==================================
+cells                  500,025 um2      first synthesis
+SRAMs                  342,636 um2      one 512x64 and two 256x32
+core                   2342.88 x        (500,025 + 342,636) / 0.52
+                       691.74 um        = 1.62 mm2, width 3.4 x height
+die                    2358.24 x        core plus the grid's margin
+                       706.86 um
+=====================  ===============  ==================================
+
+The top's core is 3937.92 x 2940.84 um (die 3958.08 x 2963.52 um, a ratio
+of 1.34). Its height is four partitions and three channels. East of the
+column run a 10 um gap and the spine, 360 um wide, which holds only boundary
+registers and repeaters: the due broadcast, the results, the partner check,
+``core_time`` and the register buses. The east region, 1209.6 um wide, is
+sized for the top's own cells and the four histogram banks at 52%. The banks
+stand as two pairs at the north-east and south-east corners with their bank
+logic between them, the triple path lies in the middle level with the
+boundary between sectors 1 and 2, and the triple and drain pins sit at the
+middle of the east edge. Control lies below the north-east pair, with the
+AXI pins on the north edge above the spine, ``cclk`` and ``rst_n`` on the
+north edge and the scan pins on the south edge.
+
+Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
+Metal5 straps across every SRAM's Metal4 supply pins, and TopMetal2 is left
+to the chip. The partition's supply pins are its TopMetal1 straps, and the
+top's TopMetal1 straps fall on the same pitch and offset over them. The
+static IR-drop limit of 2% per rail is shared as 1% in the partition and 1%
+in the top.

@@ -1,0 +1,195 @@
+==========================================
+Coincidence processor: design review
+==========================================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time once the specification stood.
+Each row gives the failing case that was shown, its severity, the fix now in
+the specification (or the reason for none), and the testbench run or flow
+run that covers it. Run names are the testbench's plusargs (see the
+testbench's README) or the run records.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pair A0, B2 with prompts P1, P3 gave two unflagged triples or one
+       flagged triple depending on arrival order.
+     - serious
+     - Every single is evaluated once at a fixed delay after its tick, the
+       triple is anchored on the later 511 keV single, and the multiple flag
+       is decided on the full candidate set.
+     - run ``directed`` (one event set replayed with permuted lateness)
+   * - R2
+     - A prompt arriving 35 cycles late anchored on the newest 511 keV
+       entry and lost the true pair.
+     - serious
+     - Prompts never anchor; the partner is taken from all earlier
+       entries of the opposite window.
+     - run ``directed`` (unrelated newer 511 keV single in the prompt window)
+   * - R3
+     - Two triples with one latest tick were due on the one-lane
+       ``triple_data`` in one cycle.
+     - serious
+     - Release store by release cycle; the lower anchor sector is sent with
+       the shared flag, the other counted, both histogrammed.
+     - run ``directed`` (shared release cycle, ``COUNT_SHARED``)
+   * - R4
+     - Hits at t and t+1 on one word could not be held; hits three cycles
+       apart met a read and a write on one port.
+     - serious
+     - Per-bank queue of 4 with merging, reads and writes on fixed
+       alternate cycles, forward from the write-data register.
+     - run ``histogram`` (one bin, one word, one bank, point source with
+       saturation)
+   * - R5
+     - A single 35 cycles late at the pins measured 43 at the pop and was
+       dropped.
+     - serious
+     - Lateness counted from the pins; the window unit subtracts the fixed
+       latency and the ``core_time`` lag; one-cycle band stated.
+     - run ``directed`` (39 and 42 cycles late, ``COUNT_LATE``)
+   * - R6
+     - A core soft reset restarted ``core_time`` and every later single was
+       dropped as late.
+     - serious
+     - ``core_time`` is reset by ``rst_n`` alone and has a programmable
+       offset.
+     - run ``resets`` (core soft reset in traffic)
+   * - R7
+     - A link drop cleared 300 output flops asynchronously, and a capture
+       edge inside the spread took a torn entry.
+     - serious
+     - The core side enters reset on a cclk edge after a drain; the sclk
+       side resets its pointer only while the core side is held.
+     - runs ``stop_sector2`` and ``stop_all`` on RTL and netlists
+   * - R8
+     - Disable right after a due single froze ``due_valid`` high and one
+       triple was emitted up to 64 times.
+     - serious
+     - Disable goes through the sector reset sequence before the clock gate
+       closes; a sector in reset drives no valid output.
+     - run ``resets`` (disable and enable in traffic)
+   * - R9
+     - A link drop cleared windows held in partition flops while control
+       read back the programmed ones.
+     - serious
+     - The partition's configuration has its own reset, asserted by
+       ``rst_n`` alone.
+     - run ``stop_sector2`` (sector 2 triples after rejoin)
+   * - R10
+     - The top's budget left out the release store and the boundary
+       registers, so its region was over 52%.
+     - serious
+     - The top's cells include them, and the die is re-derived from the
+       first synthesis.
+     - first synthesis cell counts and the floorplan's utilization per
+       region (run records)
+   * - R11
+     - The spine beside a 784 um bank pair had too few vertical tracks.
+     - serious
+     - Spine about 360 um wide with boundary registers and repeaters only;
+       control below the north-east bank pair.
+     - global route of the top at first placement, congestion map in the
+       run records
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Sector 2 singles B (1000.0 ns) and C (1001.0 ns) and sector 0's A
+       (1000.5 ns) with one prompt gave two unflagged triples sharing A,
+       because only earlier entries were counted.
+     - serious
+     - Pair candidates are counted on both sides of the anchor, and the
+       partner check counts the partner's own candidates in the anchor's
+       sector; E covers the pair window.
+     - run ``directed`` (second candidate after the anchor)
+   * - S2
+     - A prompt in one of the pair's own sectors never formed a triple, so
+       about half of the valid triples were lost.
+     - serious
+     - Each partition matches its own due single and all three peers' due
+       singles against its prompt entries.
+     - run ``directed`` (prompt in the anchor's and in the partner's
+       sector), workload run
+   * - S3
+     - After a tick wrap an old entry of a quiet sector matched new
+       singles and made a false triple.
+     - serious
+     - Entries are cleared once ``core_time`` has passed their tick by
+       ``EXPIRE_AGE``; early singles are dropped, so every entry lies near
+       ``core_time``.
+     - run ``directed`` (``TIME_OFFSET`` moved back over an aged entry)
+   * - S4
+     - ``rst_n`` had no input budget, so ``core_time`` could start one
+       cycle off between corners.
+     - serious
+     - ``rst_n`` has minimum and maximum input delays on cclk, and recovery
+       and removal are timed at every reset synchronizer's first flop with
+       no exception.
+     - timing in both modes at both corners (sign-off), flat timing script
+   * - S5
+     - A link drop reset sector 2's window before other sectors' anchors
+       had used its prompts, so their triples lost the multiple flag.
+     - serious
+     - The sector reset sequence drains for ``EXPIRE_AGE`` plus 16 cycles
+       before the core side is reset.
+     - runs ``stop_sector2`` and ``stop_all``
+   * - S6
+     - A sector soft reset or disable with the link up reset only the read
+       pointer, so old entries and late drops followed the restart.
+     - serious
+     - Every reset cause resets both FIFO sides, and the core side is
+       released only after the sclk side reports its reset.
+     - run ``resets`` (punctual singles right after the restart are not
+       late)
+
+Findings while writing the specification
+========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With 16 entries and one single every four cycles, an entry that the
+       partner check still needs 84 cycles after its tick is pushed out
+       after about 64 cycles.
+     - serious
+     - ``WINDOW_DEPTH`` is 24 (accepted range 12 to 24); windows are held
+       to ``WINDOW_MAX`` (under 4 ticks). Evictions of live entries are
+       counted.
+     - workload run at peak rate with ``COUNT_EVICTED`` zero
+   * - D2
+     - Eleven 511 keV singles of one sector with one tick, arriving four
+       cycles apart up to 40 cycles late, are evaluated over 11 cycles, so
+       the last can finish after its release cycle.
+     - minor
+     - None in the design: the case needs a physically implausible burst.
+       Such a triple is counted in ``COUNT_LATE`` and histogrammed, and
+       the specification states the budget.
+     - run ``directed`` (burst, counter only)
