@@ -29,7 +29,10 @@ Reset
 stamp counters, within the input delays of the block's constraints, so that
 ``core_time`` starts in a known cycle. ``core_time`` is 0 in the cycle that
 begins at the second cclk edge after the first edge at which ``rst_n`` is
-sampled high. Singles carry ticks of the same epoch. If the chip cannot meet
+sampled high. ``rst_n`` is constrained as an input on cclk with 4.5 ns
+outside the block, and its release is timed for recovery and removal at the
+first flop of every reset synchronizer. Singles carry ticks of the same
+epoch. If the chip cannot meet
 this, software sets ``TIME_OFFSET`` to the difference before any link is
 enabled.
 

@@ -149,6 +149,11 @@ Offset   Name                    Type  Fields
 0x4C     ``CRYSTAL_COMMAND``     WO    write 1: write the table word; 2: read it into the data registers
 =======  ======================  ====  ==============================================
 
+The energy windows are read by the front end in the sector clock without a
+synchronizer, so software must change ``ENERGY_511`` and ``ENERGY_PROMPT``
+only while the sector is disabled. A change while the sector runs can class
+the singles of a few sclk cycles with a mix of old and new bounds.
+
 ``SECTOR_STATUS[2:0]`` reads 0 run, 1 block and drain, 2 reset, 3 hold,
 4 release. A sector is *running* in state 0.
 
