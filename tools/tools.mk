@@ -20,6 +20,10 @@ SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
 EQUIV_TOOL := eqcheck
 
+# equivalence of each netlist to the RTL
+EQUIV_SCRIPT := tools/equivalence.sh
+EQUIV_RUN = $(EQUIV_SCRIPT)
+
 # folder of the sign-off helper that the SDC may source
 SDC_HELPER_DIR := /opt/signoff
 
