@@ -1,0 +1,18 @@
+// Behavioural model of the kit's latch-based clock gate with test enable
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input GATE,
+  input CLK,
+  input SCE
+);
+
+  reg enable_latched;
+
+  // transparent while CLK is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latched <= GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
