@@ -2,7 +2,7 @@
 Floorplan, scan and reset checks
 ===================================
 
-Two checks of our own stand beside sign-off. The floorplan check reads a
+Checks of our own stand beside sign-off. The floorplan check reads a
 level's placed DEF, the LEF views and the flow's settings, and holds them to
 the floorplan and scan targets of the specification (*Coincidence processor:
 specification and floorplan*, sections Scan, Floorplan, Clocks and Resets).
@@ -172,3 +172,100 @@ The bad copy is made by ``tests/cases/make_reset_x_case`` and run with
 
 The kit's SRAM models have no time unit, so the simulator warns and gives
 them the testbench's. A netlist run has not been made yet.
+
+Scan shift check
+================
+
+``scripts/run_scan_shift LEVEL NETLIST`` simulates a level's netlist in
+shift mode and pushes a known sequence through every scan chain at once.
+The chain table comes from the flow's ``scan_chains.rpt``, found beside the
+netlist or one folder up for a routed netlist. At the top, sector k's chains
+0 to 4 appear on bits 5k to 5k+4 with chain 0 on ``sclk<k>``, and the top's
+netlist is simulated with the partition's netlist of the same stage (found
+from the path, or given with ``--partition``). Before the run the script
+makes sure that the reports give each chain exactly once, and that each
+netlist holds as many scan flops as its own chains. It fails on a missing
+netlist, report or simulator, and on any run that does not end in
+``SCAN SHIFT PASS`` with one line per chain.
+
+``tests/scan_shift_tb.sv`` runs the netlist from an unknown start with the
+kit's cell models, their timing paths off, and the kit's functional SRAM
+models. ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` stays asserted, so
+a reset that test mode fails to hold off would clear its chain. Every clock
+runs at 25 MHz, cclk from time zero and sclk k 7(k+1) ns later, and aclk
+follows cclk through its open gate. Each chain is read and driven on the
+falling edge of its own clock. It gets zeros up to cycle 1,024, a single one
+at cycle 1,024, zeros again, and from cycle 2,048 a pseudo-random sequence
+of 1,200 bits of its own, for 4,264 cycles in all. The cycle at which the
+one leaves ``scan_out`` gives the chain's length, and every later bit must
+equal the input delayed by that length. A chain passes when no bit differs
+and its length equals the flow's count.
+
+Runs
+----
+
+The stitched and routed netlists came from a run of the flow to the routed
+level in a separate work folder, with the same scripts, because the main
+build area held no netlist from the stitch stage and no routed level yet.
+The simulator ran on two threads.
+
+======================  =========  ======  ===============================  ========
+Level                   Netlist    Chains  Result                           Run time
+======================  =========  ======  ===============================  ========
+sector                  stitched   5       ``SCAN SHIFT PASS``              3 s
+coincidence_processor   stitched   32      ``SCAN SHIFT PASS``              14 s
+sector                  routed     5       ``SCAN SHIFT PASS``              4 s
+coincidence_processor   routed     32      ``SCAN SHIFT PASS``              12 s
+======================  =========  ======  ===============================  ========
+
+Every chain's measured length equalled the flow's count: 549 on each sclk
+chain, 750 on the partition's cclk chains, 294 on aclk and 866 on the top's
+cclk chains. From the routed top::
+
+  chain 15  sclk3  length  549  flow  549  PASS
+  chain 19  cclk   length  750  flow  750  PASS
+  chain 20  aclk   length  294  flow  294  PASS
+  chain 31  cclk   length  866  flow  866  PASS
+  SCAN SHIFT PASS: 32 chains, 4264 shift cycles each
+
+The routed netlists carry their clock trees, and the simulator lost no bit
+behind them with zero-delay cells, so no clock-to-output delay had to be
+added to the flops.
+
+Bad inputs
+----------
+
+Each case is an edited copy of a stitched netlist, run with the report of
+the original.
+
+==========================  ==============================================  ===================================
+Case                        Edit                                            Result
+==========================  ==============================================  ===================================
+partition, two swapped      ``SCD`` of the last flops of chains 2 and 3     chains 2 and 3 fail with 615 bits
+                            exchanged (``u_window.late_limit[3]`` and       wrong each, exit 1
+                            ``u_window.early_limit[16]``)
+top, one cut                ``SCD`` of the last flop of chain 24 tied low   chain 24 fails, no marker, exit 1
+top with swapped partition  the first case as the top's partition           chains 2, 3, 7, 8, 12, 13, 17 and
+                                                                            18 fail, exit 1
+==========================  ==============================================  ===================================
+
+The swap leaves both chains at 750 flops, so only the chains' own
+sequences show it::
+
+  chain  2  cclk   length  750  flow  750  FAIL (615 bits wrong from cycle 2798)
+  chain  3  cclk   length  750  flow  750  FAIL (615 bits wrong from cycle 2798)
+  FATAL: tests/scan_shift_tb.sv:290: SCAN SHIFT FAIL: 2 of 5 chains
+
+  chain 24  cclk   length    0  flow  866  FAIL (no marker left the chain, scan_out 0 at the end)
+  FATAL: tests/scan_shift_tb.sv:290: SCAN SHIFT FAIL: 1 of 32 chains
+
+A missing netlist, a missing report, a report of the wrong level and a
+simulator command that fails each ended in ``SCAN SHIFT FAIL`` and exit 1.
+
+Not checked
+-----------
+
+The cells have no delays, so the check proves the chains' connections and
+order but not shift timing, which is left to sign-off's timing in shift
+mode. Capture is not exercised. The main build area's routed netlists did
+not exist yet, so their run is still to be made.
