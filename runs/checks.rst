@@ -269,3 +269,258 @@ The cells have no delays, so the check proves the chains' connections and
 order but not shift timing, which is left to sign-off's timing in shift
 mode. Capture is not exercised. The main build area's routed netlists did
 not exist yet, so their run is still to be made.
+
+Flat timing across the hierarchy
+================================
+
+Sign-off times the top with the partition's Liberty views, so the paths
+inside the partitions and the clock arrival at their registers stay out of
+its sight. ``scripts/run_flat_timing`` times the routed top with the four
+routed partitions inside it. Each session reads the Liberty files of one
+corner and the final netlists of the partition and the top, links the top,
+and reads the top's parasitics and then the partition's once for each
+instance of the partition module (``read_spef -path u_sector0`` and so on).
+It then reads the top's constraints of one mode as sign-off reads them, with
+every clock propagated and the 5% derates that the constraints set. The four
+sessions (``func`` and ``shift`` at the slow and the fast corner) run at once
+on one thread each in the router's timer and take a little over a minute
+together. The router's command comes from the tools' make include, or from
+``PNR_RUN``.
+
+The final SPEF of each level is a nominal extraction. We read it at the slow
+corner with 1.12 times its wire capacitance and at the fast corner with 0.88
+times, the ``capacitance_scale`` of the level's flow settings, as the finish
+stage and sign-off do. ``--spef DIR`` takes a sign-off run's own parasitics
+instead (``DIR/LEVEL/parasitics/slow*.spef`` and ``fast*.spef``), which
+already carry the spread, and ``--levels DIR`` takes the levels from another
+build folder. The script prints one PASS or FAIL line per item and a closing
+count. It exits 1 on a failure, on a missing input, and on a session that
+ends before its last item. Each session leaves its full paths, the boundary
+paths and every register's clock arrival in ``build/flat/MODE_CORNER/``.
+
+=================  ==========================================================================
+Item               Rule
+=================  ==========================================================================
+parasitics         Every driver with a load has parasitics. Drivers without loads (the SRAMs'
+                   unused outputs) are counted and left out.
+setup, hold        The worst slack over every path group but the asynchronous one, crossing
+                   bounds included, is not negative.
+recovery, removal  The worst slack of the asynchronous path group is not negative.
+reset pins         Every asynchronous set or clear pin of a register has both checks, or is
+                   held at a constant (tied off, or by ``test_mode`` in shift). A pin whose
+                   reset is launched by another clock keeps only its recovery bound, because
+                   the constraints cut hold between asynchronous clocks, and is counted apart.
+                   Any other pin fails.
+boundary           The worst late path (setup and recovery) and the worst early path (hold and
+                   removal) through any port of a partition instance are not negative.
+skew               In ``func``, for each clock over both levels, the arrivals at its register
+                   clock pins spread by at most 0.7 ns. A pin's arrival is midway between its
+                   early and late arrival, as the port budgets take it. SRAM clock pins and
+                   clock gates are not counted, as in sign-off's own measure.
+insertion delay    In ``func``, the latest late arrival at a register clock pin, counted from
+                   the clock port, is at most 5.1 ns for cclk and aclk and 4.6 ns for each
+                   sclk (*Coincidence processor: integration notes*, section Port timing).
+=================  ==========================================================================
+
+Run on the trial layout
+-----------------------
+
+The final databases were not finished, so the check ran on a trial routing
+of both levels from the same flow, whose netlists and SPEF sat in a scratch
+build folder (``scripts/run_flat_timing --levels DIR``). It gave 51 passed
+and 5 failed.
+
+==========  ======  ======  ========  =======  =================  ================
+Mode        Setup   Hold    Recovery  Removal  Boundary, late     Boundary, early
+==========  ======  ======  ========  =======  =================  ================
+func slow   -0.053  +0.203  -0.481    +0.657   -0.481             +0.457
+shift slow  -0.053  +0.204  none      none     -0.053             +0.457
+func fast   +2.302  +0.079  +1.870    +0.222   +1.870             +0.163
+shift fast  +2.302  +0.079  none      none     +2.302             +0.163
+==========  ======  ======  ========  =======  =================  ================
+
+Slacks are in ns. In ``func`` 24,008 reset pins have both checks and 8 have
+recovery alone (the two stages of each sector's sclk reset synchronizer,
+launched by cclk). In ``shift`` all 24,016 are held by ``test_mode``. The
+268 drivers without parasitics are the unused SRAM outputs, 67 in each
+partition.
+
+==============  =========  ==========  ===============  ==========  ===============
+Clock           Registers  Skew, slow  Insertion, slow  Skew, fast  Insertion, fast
+==============  =========  ==========  ===============  ==========  ===============
+cclk            21,526     0.179       2.239            0.063       0.937
+aclk            294        0.018       2.223            0.008       0.919
+sclk0 to sclk3  549 each   0.073       0.908            0.012       0.355
+==============  =========  ==========  ===============  ==========  ===============
+
+Both misses come from the 8 ns bound that the top's constraints put on
+paths between cclk and the sector clocks, and neither can show in sign-off
+of a level alone. The block reset misses recovery at the sclk reset
+synchronizers of sectors 2, 3 and 0 (-0.481, -0.480 and -0.258 ns), and
+``link2_up`` misses the first stage of sector 2's link synchronizer by
+0.053 ns::
+
+  4.500    6.714 ^ input external delay
+  0.000    6.714 ^ rst_n (in)
+  0.162    6.876 ^ input11526/X (sg13g2_buf_8)
+  ...
+  0.225    7.793 ^ rebuffer21306/Y (sg13g2_inv_4)
+  0.202    7.995 ^ u_sector2/input13740/X (sg13g2_buf_16)
+  0.261    8.256 ^ u_sector2/_66149_/X (sg13g2_a21o_2)
+  8.000    8.000   max_delay
+ -0.224    7.776   library recovery time
+           -0.481   slack (VIOLATED)
+
+  4.000    5.165 ^ input external delay
+  0.582    5.747 ^ load_slew29071/X (sg13g2_buf_1)
+  ...
+  0.882    7.665 ^ u_sector2/input13656/X (sg13g2_buf_1)
+  8.000    8.000   max_delay
+ -0.385    7.615   library setup time
+           -0.053   slack (VIOLATED)
+
+The input delay of ``rst_n`` (4.5 ns) counts from cclk's mean arrival at
+the top (2.21 ns), and the top then spends 1.08 ns on seven buffers and
+inverters from its port to sector 2's pin, where the partition adds 0.46 ns.
+The partition's own constraints give ``rst_n`` 6 ns from its own clock
+arrival, so they never see this path whole. ``link2_up`` loses 1.62 ns in
+the top's four buffers, two of them of strength 1, and 0.88 ns in the
+partition's input buffer, also of strength 1. Both stay open until the top's
+repair or its constraints are changed.
+
+Bad inputs
+----------
+
+``tests/cases/make_flat_timing_cases LEVELS_DIR OUTPUT_DIR`` makes the
+first two cases from routed levels, and the third points ``--levels`` at an
+empty folder. Each failed, with exit 1.
+
+================  ============================================  ==========================================
+Case              Edit                                          Result
+================  ============================================  ==========================================
+slow clock        the top's buffer that drives sector 0's cclk  ``FAIL  skew cclk slow: 1.343 ns over
+                  becomes ``sg13g2_dlygate4sd3_1``              21526 registers``, 50 passed, 6 failed
+wrong parasitics  ``--spef`` folder that gives the top's SPEF   every session stops at the partition's
+                  to the partition as well                      ``read_spef``, whose nets the partition
+                                                                lacks, 4 failed
+no netlist        ``--levels`` on a folder without levels       ``FAIL  input: no single file matches
+                                                                .../sector/final/sector.v``
+================  ============================================  ==========================================
+
+To try ``--spef`` on sign-off's own files, we gave it the partition's
+parasitics from a sign-off run of the trial partition, beside scaled copies
+of the top's SPEF. Every figure matched the run above within 0.08 ns, and the
+same five items failed.
+
+Not yet checked
+---------------
+
+The final layouts have not been timed flat, nor a sign-off run's parasitics
+of the top. The typical corner is not timed. Skew and insertion delay are
+measured in ``func`` only, since ``shift`` runs the same trees.
+
+Current density
+===============
+
+``scripts/check_current_density.py`` holds the supply currents of a static
+IR run to the DC current limits of the technology LEF. Sign-off's ir check
+writes ``ir/NET.current.csv`` for each supply net, with one row per resistor
+of the solver's grid: the layer and position of its two nodes, and its
+current in amperes. The script reads the file by its header and fails if
+the columns are not the seven it expects (``Node0 Layer``, ``Node0 X
+location``, ``Node0 Y location``, the same three for ``Node1``, and
+``Current``). A row with both nodes on one layer is a piece of wire, and its
+limit is the layer's ``DCCURRENTDENSITY`` in mA per um times the width of
+its metal. A row that joins two layers is a via, and its limit is the cut
+layer's value times the cuts of the via array.
+
+The current file has no widths, so the script also reads the level's routed
+DEF and the LEF files (technology first, then standard cells and macros, and
+at the top the partition's abstract). It collects the supply wires and via
+arrays of the special nets, the level's supply pins, and the supply pins of
+the placed macros and cells on the nets that the special nets join them to.
+A wire row along one wire or pin takes that shape's width across it (0.44 um
+for a rail, 2.2 um for a strap). The solver also links nodes inside the
+cells' pins on a rail and sends part of the rail's current over these links,
+so a link is judged at the width of the widest wire that meets the cell pins
+at its ends, which is the rail. A via row takes the cut count of the array
+at its nodes. A row that lies on no shape fails the geometry line, since its
+limit cannot be known.
+
+=============  ===============
+Layer          Limit
+=============  ===============
+Metal1         1 mA/um
+Metal2 to 5    2 mA/um
+TopMetal1      15 mA/um
+Via1 to Via4   0.4 mA per cut
+TopVia1        1.4 mA per cut
+=============  ===============
+
+We take the cut layers' values per cut. Read per square micron of cut, as
+the LEF standard defines ``DCCURRENTDENSITY`` on a cut layer, Via1 would
+allow only 0.014 mA per cut.
+
+::
+
+  scripts/check_current_density.py --def build/LEVEL/final/LEVEL.def \
+    --lef TECH.lef --lef STDCELL.lef --lef MACRO.lef ... \
+    build/signoff/LEVEL/ir/VDD.current.csv build/signoff/LEVEL/ir/VSS.current.csv
+
+It prints one line per net and layer with the worst ratio of current to
+limit and where it lies, a geometry line per net and the closing count. It
+exits 1 on any wire or via over its limit, on a row that it cannot place and
+on any input that it cannot read.
+
+Hand-made case
+--------------
+
+``tests/cases/current_density/layout.def`` holds a 20 um Metal1 rail, a 2 um
+Metal2 strap joined to it by a Via1 array of two cuts, a Metal2 supply pin
+and an inverter on the rail. Each folder beside it holds a ``VDD.current.csv``
+written by hand, and the runs used the kit's technology and cell LEFs.
+
+============  ==========================================  ============================================
+Case          Rows                                        Result
+============  ==========================================  ============================================
+good          rail, cell pin, via and strap rows within   4 passed, 0 failed, exit 0 (worst Metal1,
+              their limits                                0.909 of its limit)
+over_limit    one rail row raised from 0.4 to 0.5 mA      ``FAIL  VDD Metal1: worst 1.136 of the
+                                                          limit``, exit 1
+bad_header    ``Current`` renamed ``Current (A)``          ``FAIL  input: ... columns``, exit 1
+off_layout    one more row 3 um beside the rail           ``FAIL  VDD geometry: 1 segments or vias
+                                                          on no shape of the layout``, exit 1
+============  ==========================================  ============================================
+
+Trial current files
+-------------------
+
+No whole sign-off run has written current files yet. To try the check at
+full size we ran the solver's static analysis ourselves on the trial
+layouts, with each net fed over all its TopMetal1 straps and the power that
+the timer gives the typical libraries without a workload. These currents are
+estimates of the right kind, not sign-off's.
+
+=================  ========  =====  ===================================================================
+Level and net      Rows      Time   Result
+=================  ========  =====  ===================================================================
+sector, VDD        207,245   15 s   Metal1 worst 1.179, 1 of 189,557 wire rows over. Vias at most
+                                    0.205, Metal5 0.117.
+top, VSS           397,022   26 s   Metal1 worst 1.665, 104 of 336,155 wire rows over. Vias at most
+                                    0.191, Metal5 0.130.
+=================  ========  =====  ===================================================================
+
+::
+
+  FAIL  VDD Metal1: worst 1.179 of the limit, 0.5189 mA in 0.44 um (limit 0.44 mA) at (1178.7, 464.27) to (1178.87, 464.94), 1 of 189557 segments over
+  PASS  VDD Via1: worst 0.205 of the limit, 0.8201 mA in 10 cuts (limit 4 mA) at (1178.87, 464.94), 0 of 1947 vias over
+  FAIL  VSS Metal1: worst 1.665 of the limit, 0.7326 mA in 0.44 um (limit 0.44 mA) at (3157.96, 2014.74) to (3158.22, 2014.74), 104 of 336155 segments over
+
+In both the weak point is the rail beside a via stack. One stack takes up to
+0.82 mA from its rail, and 0.44 um of Metal1 carries only 0.44 mA on each
+side. If sign-off's currents show the same, the rails need more stacks.
+
+Not yet checked
+---------------
+
+A sign-off run's own current files, the partition's VSS and the top's VDD.
