@@ -86,6 +86,7 @@
       "+test=resets",
       "+test=review",
       "+test=histogram",
+      "+test=limits",
       "+test=registers"
     ]
   },

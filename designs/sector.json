@@ -72,6 +72,7 @@
       "+test=resets",
       "+test=review",
       "+test=histogram",
+      "+test=limits",
       "+test=registers"
     ]
   },

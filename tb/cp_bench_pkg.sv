@@ -726,21 +726,36 @@ package cp_bench_pkg;
       return s;
     endfunction
 
-    // Finds edges for every single of the case, each link in order of
-    // arrival; exact lateness unless a maximum is given. Commits only when all fit.
+    // Prompts three ticks before and two ticks after a case's time, out of
+    // every window of it, so that the case's entries sit at other positions.
+    function void case_fillers(int sector, longint centre, int earlier_count, int later_count);
+      for (int i = 0; i < earlier_count; i++)
+        void'(case_add(sector, CRYSTAL_PROMPT_FAR, centre - 3 * 1024 - 90 * i, KIND_PROMPT, 1, 0, 38));
+      for (int i = 0; i < later_count; i++)
+        void'(case_add(sector, CRYSTAL_PROMPT_FAR, centre + 2 * 1024 + 90 * i, KIND_PROMPT, 1, 0, 38));
+    endfunction
+
+    // Finds four free edges on its link for every single of the case: first
+    // the singles of exact lateness, then those with a range, each kind in
+    // order of arrival. Commits, in edge order per link, only when all fit.
     function bit place_case(longint base, bit commit);
-      longint free_edge [4];
+      bit used [4][longint];
+      longint first_free [4];
       longint chosen [$];
       int order [$];
-      for (int k = 0; k < 4; k++) free_edge[k] = frame_start(k);
+      for (int k = 0; k < 4; k++) first_free[k] = frame_start(k);
       foreach (case_singles[i]) order.push_back(i);
       for (int i = 1; i < order.size(); i++) begin
         for (int j = i; j > 0; j--) begin
+          bit flexible_here;
+          bit flexible_before;
           longint here;
           longint earlier_time;
+          flexible_here = case_lateness_max[order[j]] != -1000;
+          flexible_before = case_lateness_max[order[j - 1]] != -1000;
           here = (case_singles[order[j]].time_fine >>> 10) + case_lateness[order[j]];
           earlier_time = (case_singles[order[j - 1]].time_fine >>> 10) + case_lateness[order[j - 1]];
-          if (here < earlier_time) begin
+          if (flexible_here < flexible_before || (flexible_here == flexible_before && here < earlier_time)) begin
             int swap;
             swap = order[j];
             order[j] = order[j - 1];
@@ -763,7 +778,7 @@ package cp_bench_pkg;
         target = tick + case_lateness[index];
         last = (case_lateness_max[index] == -1000) ? target : tick + case_lateness_max[index];
         found = 0;
-        n = free_edge[k] + 3;
+        n = first_free[k] + 3;
         forever begin
           longint at_time;
           longint arrival;
@@ -775,7 +790,8 @@ package cp_bench_pkg;
           if (arrival > last) break;
           lateness = arrival - tick;
           edgy = near_cclk_edge(at_time) && (lateness == 39 || lateness == 41 || lateness == -16 || lateness == -18);
-          if (arrival >= target && !edgy && lateness != 40 && lateness != -17) begin
+          if (arrival >= target && !edgy && lateness != 40 && lateness != -17
+              && !used[k].exists(n) && !used[k].exists(n - 1) && !used[k].exists(n - 2) && !used[k].exists(n - 3)) begin
             found = 1;
             break;
           end
@@ -783,9 +799,17 @@ package cp_bench_pkg;
         end
         if (!found) return 0;
         chosen[index] = n;
-        free_edge[k] = n + 1;
+        for (longint taken = n - 3; taken <= n; taken++) used[k][taken] = 1;
       end
       if (commit) begin
+        for (int i = 1; i < order.size(); i++) begin
+          for (int j = i; j > 0 && chosen[order[j]] < chosen[order[j - 1]]; j--) begin
+            int swap;
+            swap = order[j];
+            order[j] = order[j - 1];
+            order[j - 1] = swap;
+          end
+        end
         foreach (order[position]) begin
           int index;
           longint edges [4];
@@ -1233,9 +1257,12 @@ package cp_bench_pkg;
       model.set_crystal(sector, index, entry);
     endtask
 
+    // the data registers hold a marker first, which the read must replace
     task read_crystal(int sector, int index, output logic [63:0] word, output logic [1:0] response);
       logic [31:0] data;
       write_ok(sector_address(sector, SECTOR_CRYSTAL_ADDR), 32'(index));
+      write_ok(sector_address(sector, SECTOR_CRYSTAL_DATA_LO), 32'h5A5A_0F0F);
+      write_ok(sector_address(sector, SECTOR_CRYSTAL_DATA_HI), 32'hA5A5_F0F0);
       axi_write(sector_address(sector, SECTOR_CRYSTAL_COMMAND), 32'd2, response);
       read_ok(sector_address(sector, SECTOR_CRYSTAL_DATA_LO), data);
       word[31:0] = data;
@@ -1591,18 +1618,22 @@ package cp_bench_pkg;
       start_traffic();
       traffic_start = ct_now();
 
-      // Crystal commands against the front end's lookups: the crystals in
-      // use are written again with their own contents, others read back.
+      // Crystal commands against the front end's lookups. The crystals in
+      // use are written again with their own contents, and a crystal that no
+      // single uses gets a gain of 0, so that a lookup that takes its word
+      // by mistake turns into an energy reject.
       wait_cycles(run_cycles / 6);
       spare_entry = special_crystal(CRYSTAL_SPARE);
+      spare_entry.gain = 0;
       for (int k = 0; k < 4; k++) write_crystal(k, CRYSTAL_SPARE, spare_entry);
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < 64; i++) begin
         int k;
         int index;
         k = i % 4;
         index = regular_crystals[k][(i / 4) % regular_crystals[k].size()];
-        write_crystal(k, index, model.crystal(k, index));
-        if (i % 3 == 0) begin
+        if ((i / 4) % 2 == 0) write_crystal(k, CRYSTAL_SPARE, spare_entry);
+        else write_crystal(k, index, model.crystal(k, index));
+        if ((i / 4) % 3 == 1) begin
           read_crystal(k, CRYSTAL_SPARE, word, response);
           if (response !== OKAY || word !== spare_entry.word())
             fail($sformatf("crystal %0d of sector %0d read back 0x%016h (%0d) during traffic, expected 0x%016h",
@@ -1640,12 +1671,29 @@ package cp_bench_pkg;
     endtask
 
     task run_stop_sector2();
+      longint base;
       longint took;
       logic [31:0] status;
       watchdog_cycles = 40000;
       model = new;
       choose_settings(477, 711, -1792, 7, -256, 6);
-      bring_up(16, 0, 0, 0);
+      bring_up(16, 1, 0, 0);
+
+      // The partner in sector 2 arrives just before link 2 drops, and the
+      // anchor is evaluated during sector 2's drain, which must still answer.
+      void'(case_add(2, CRYSTAL_PARTNER, 100, KIND_511, 2, 950));
+      void'(case_add(0, CRYSTAL_ANCHOR, 200, KIND_511, 30, 950));
+      void'(case_add(1, CRYSTAL_PROMPT, 250, KIND_PROMPT, 30, 950));
+      run_case(1, base);
+      wait_link_idle(2);
+      drop_link(2, 2, longint'(300) * CCLK_PS, 1);
+      settle_case(base);
+      expect_case("anchor on a partner of a dropped link", 950, 1, 0);
+      while (link_edge[2] < up_rise_edge[2]) @(negedge vif.cclk);
+      wait_running(4'b0100, REJOIN_REQUIRED_CYCLES, took);
+      check_rejoin(2, took, REJOIN_SPEC_CYCLES, "link_up rose");
+      resume_sector(2, 1, 38);
+
       event_per_mille = 60;
       share_511_per_mille = 500;
       reject_per_mille = 10;
@@ -1678,7 +1726,7 @@ package cp_bench_pkg;
 
     task run_stop_all();
       longint took;
-      watchdog_cycles = 30000;
+      watchdog_cycles = 40000;
       model = new;
       choose_settings(451, 899, -2048, 7, -192, 5);
       bring_up(16, 0, 0, 0);
@@ -1706,6 +1754,16 @@ package cp_bench_pkg;
       wait_cycles(2000);
       stop_traffic();
       check_all_counters("after every link stopped");
+
+      // dense coincidences with the grid moved away, so that COUNT_OUTSIDE
+      // passes 1,024 and its upper bits are read back
+      model.settings.grid_x = 400;
+      write_top_settings();
+      event_per_mille = 300;
+      start_traffic();
+      wait_cycles(6000);
+      stop_traffic();
+      check_all_counters("after dense traffic outside the grid");
     endtask
 
     task run_resets();
@@ -1922,6 +1980,7 @@ package cp_bench_pkg;
       expect_case("prompts one unit outside their window", 522, 0);
 
       case_window_edges();
+      case_prompt_selection();
       case_energy_and_framing();
       case_window_max();
       case_expired_entry();
@@ -1932,36 +1991,67 @@ package cp_bench_pkg;
 
     // Pair and prompt windows at their edges for every anchor sector, with
     // times that cross tick boundaries: on the edge, and one unit outside.
+    // Three layouts of fillers move the entries through window positions.
     task case_window_edges();
       longint base;
       model_settings st;
       int offsets [4];
       st = model.settings;
       offsets = '{900, 37, 1013, 600};
-      for (int variant = 0; variant < 4; variant++) begin
-        for (int s = 0; s < 4; s++) begin
+      for (int layout = 0; layout < 3; layout++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          for (int s = 0; s < 4; s++) begin
+            longint anchor_time;
+            int label;
+            int pair_edge;
+            anchor_time = 16 * 1024 * s + 1024 + (offsets[s] + 301 * layout) % 1024;
+            label = 1000 + 16 * layout + 4 * variant + s;
+            pair_edge = (variant == 1) ? st.pair_window + 1 : st.pair_window;
+            void'(case_add(s, CRYSTAL_ANCHOR, anchor_time, KIND_511, 4, label));
+            void'(case_add((s + 2) % 4, CRYSTAL_PARTNER, anchor_time - pair_edge, KIND_511, 9, label));
+            case (variant)
+              0, 1: void'(case_add(s, CRYSTAL_PROMPT, anchor_time - st.prompt_window, KIND_PROMPT, 14, label));
+              2: begin
+                void'(case_add(s, CRYSTAL_PROMPT, anchor_time - st.prompt_window - 1, KIND_PROMPT, 14, label));
+                void'(case_add((s + 1) % 4, CRYSTAL_PROMPT_FAR, anchor_time + st.prompt_window + 1, KIND_PROMPT, 6,
+                               label));
+              end
+              default: void'(case_add((s + 3) % 4, CRYSTAL_PROMPT, anchor_time + st.prompt_window, KIND_PROMPT, 6,
+                                      label));
+            endcase
+            for (int p = 0; p < 4; p++)
+              case_fillers(p, anchor_time, (variant + s + p + layout) % 4, (variant + 2 * s + p + 2 * layout) % 4);
+          end
+          run_case(1, base);
+          settle_case(base, 4 * 16 + 2);
+          for (int s = 0; s < 4; s++)
+            expect_case($sformatf("window edges %0d, layout %0d, anchor in sector %0d", variant, layout, s),
+                        1000 + 16 * layout + 4 * variant + s, (variant == 0 || variant == 3) ? 1 : 0, 0);
+        end
+      end
+    endtask
+
+    // Two prompts in one partition: its earliest one is the triple's prompt.
+    // Every anchor sector against every partition, with fillers that move the
+    // prompts through the window's positions.
+    task case_prompt_selection();
+      longint base;
+      for (int s = 0; s < 4; s++) begin
+        for (int p = 0; p < 4; p++) begin
           longint anchor_time;
           int label;
-          int pair_edge;
-          anchor_time = 16 * 1024 * s + 1024 + offsets[s];
-          label = 530 + 4 * variant + s;
-          pair_edge = (variant == 1) ? st.pair_window + 1 : st.pair_window;
-          void'(case_add(s, CRYSTAL_ANCHOR, anchor_time, KIND_511, 4, label));
-          void'(case_add((s + 2) % 4, CRYSTAL_PARTNER, anchor_time - pair_edge, KIND_511, 9, label));
-          case (variant)
-            0, 1: void'(case_add(s, CRYSTAL_PROMPT, anchor_time - st.prompt_window, KIND_PROMPT, 14, label));
-            2: begin
-              void'(case_add(s, CRYSTAL_PROMPT, anchor_time - st.prompt_window - 1, KIND_PROMPT, 14, label));
-              void'(case_add((s + 1) % 4, CRYSTAL_PROMPT_FAR, anchor_time + st.prompt_window + 1, KIND_PROMPT, 6, label));
-            end
-            default: void'(case_add((s + 3) % 4, CRYSTAL_PROMPT, anchor_time + st.prompt_window, KIND_PROMPT, 6, label));
-          endcase
+          anchor_time = 20 * 1024 * p + 1024 + 200 * s;
+          label = 560 + 4 * s + p;
+          void'(case_add(s, CRYSTAL_ANCHOR, anchor_time, KIND_511, 3, label, 38));
+          void'(case_add((s + 2) % 4, CRYSTAL_PARTNER, anchor_time - 100, KIND_511, 3, label, 38));
+          void'(case_add(p, CRYSTAL_PROMPT_FAR, anchor_time + 130, KIND_PROMPT, 3, label, 38));
+          void'(case_add(p, CRYSTAL_PROMPT, anchor_time + 50, KIND_PROMPT, 3, label, 38));
+          case_fillers(p, anchor_time, (3 * s + 5 * p) % 8, (s + 3 * p) % 4);
         end
         run_case(1, base);
-        settle_case(base, 4 * 16 + 2);
-        for (int s = 0; s < 4; s++)
-          expect_case($sformatf("window edges %0d, anchor in sector %0d", variant, s), 530 + 4 * variant + s,
-                      (variant == 0 || variant == 3) ? 1 : 0, 0);
+        settle_case(base, 4 * 20 + 2);
+        for (int p = 0; p < 4; p++)
+          expect_case($sformatf("two prompts in sector %0d, anchor in sector %0d", p, s), 560 + 4 * s + p, 1, 1);
       end
     endtask
 
@@ -2527,16 +2617,19 @@ package cp_bench_pkg;
       end
       expect_read(REG_STATUS, 32'h0000_000F, '1, OKAY, "STATUS after writes to sector registers");
 
-      for (int i = 0; i < 3; i++) begin
-        int index;
-        index = (i == 0) ? 0 : (i == 1) ? 77 : 511;
-        for (int k = 0; k < 4; k++) begin
-          entry = special_crystal(600);
-          write_crystal(k, index, entry);
-          read_crystal(k, index, word, response);
-          if (response !== OKAY || word !== entry.word())
-            fail($sformatf("crystal %0d of sector %0d read back 0x%016h (%0d), expected 0x%016h", index, k, word, response,
-                           entry.word()));
+      for (int k = 0; k < 4; k++) begin
+        crystal_entry entries [3];
+        int indices [3];
+        indices = '{0, 77, 511};
+        for (int i = 0; i < 3; i++) begin
+          entries[i] = special_crystal(600);
+          write_crystal(k, indices[i], entries[i]);
+        end
+        for (int i = 0; i < 3; i++) begin
+          read_crystal(k, indices[i], word, response);
+          if (response !== OKAY || word !== entries[i].word())
+            fail($sformatf("crystal %0d of sector %0d read back 0x%016h (%0d), expected 0x%016h", indices[i], k, word,
+                           response, entries[i].word()));
         end
       end
 
