@@ -193,3 +193,22 @@ Findings while writing the specification
        Such a triple is counted in ``COUNT_LATE`` and histogrammed, and
        the specification states the budget.
      - run ``directed`` (burst, counter only)
+   * - D3
+     - Singles 16 cycles early at the peak link rate can keep 25 entries
+       live, one more than the window holds.
+     - minor
+     - None in the design: early singles come only from a wrong offset
+       setting. The eviction is counted in ``COUNT_EVICTED`` and the
+       specification states the bound.
+     - run ``review`` (early singles at low rate); the workload checks that
+       no sector goes over 24
+   * - D4
+     - A single whose last word arrived two sclk cycles before ``link_up``
+       fell was lost with the triples it belonged to, while the reference
+       model had kept it.
+     - minor
+     - The specification now states that a single still in the front end's
+       pipeline when the link drops is discarded; the model and the
+       testbench keep the last single clear of the drop.
+     - runs ``stop_sector2`` and ``stop_all``
+

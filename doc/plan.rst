@@ -134,7 +134,11 @@ For each complete single the front end computes, in the sector clock:
 It then writes the single into the FIFO. A full FIFO drops the single and
 counts it. While ``link_up`` is low, or while the front end is blocked by the
 sector's reset sequence (below), it writes nothing and discards any
-incomplete single.
+incomplete single. A complete single is still in the front end's pipeline
+for a few sclk cycles after its w3, and one that is there when ``link_up``
+falls or the block takes effect is discarded too, so a receiver that drops
+its link loses the single it sent last if that single completed fewer than
+about eight sclk cycles before the drop.
 
 The single
 ----------
@@ -254,7 +258,11 @@ most 4 + 4 + 56 + 10 + 10 = 84 cycles after its tick, which ``EXPIRE_AGE``
 of 90 covers. At one single every four cycles, at most
 (90 - 8) / 4 + 1 = 22 singles arrive while an entry is needed (8 cycles is
 the front end's shortest latency), so a window of 24 never pushes out a live
-entry. The planned 16 entries would hold windows of about one tick only.
+entry while singles arrive at or after their tick. Singles that arrive up to
+``EARLY_LIMIT`` cycles ahead of their tick live that much longer, and at the
+peak rate they can need 25 entries; the window then pushes out a live entry
+and counts it in ``COUNT_EVICTED``. The planned 16 entries would hold windows
+of about one tick only.
 
 A triple must be finished before its release cycle, 96 cycles after its
 latest tick. From the anchor's evaluation the path takes
