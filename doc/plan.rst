@@ -136,9 +136,8 @@ counts it. While ``link_up`` is low, or while the front end is blocked by the
 sector's reset sequence (below), it writes nothing and discards any
 incomplete single. A complete single is still in the front end's pipeline
 for a few sclk cycles after its w3, and one that is there when ``link_up``
-falls or the block takes effect is discarded too, so a receiver that drops
-its link loses the single it sent last if that single completed fewer than
-about eight sclk cycles before the drop.
+falls or the block takes effect is discarded too. The testbench keeps 16
+idle sclk cycles between the last single and a drop.
 
 The single
 ----------
