@@ -116,3 +116,8 @@ reason = "scan flops and chains are added after the floorplan; test_mode only by
 
 [power]
 workload = "test=workload"
+
+# The extra rules of the kit run on one core and take most of an hour at
+# this size; a release leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false

@@ -156,3 +156,23 @@ reason = "scan flops and chains are added after the floorplan; test_mode only by
 
 [power]
 workload = "test=workload"
+
+# The extra rules of the kit run on one core and take most of an hour at
+# this size; a release leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
+
+# The peers' due singles arrive in the full single format. The window
+# compares only their time, in differences short enough to be exact while
+# entries expire, so the coordinates, class, sector and upper tick bits of
+# these ports are not read.
+[[allow]]
+what = "unread_input"
+names = ["next_due_data*", "opposite_due_data*", "previous_due_data*"]
+reason = "the peers' due singles carry the whole single; only the low bits of their time are compared"
+
+# the partition's own bench, aimed at the window unit
+[[extra_bench]]
+top = "sector_tb"
+files = ["tb/sector_tb_pkg.sv", "tb/sector_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=deep +seed=1", "+test=deep +seed=2", "+test=restart +seed=1"]
