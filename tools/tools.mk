@@ -10,6 +10,8 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # place and route, and its abstract views
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+# commands of the router's own, for the stages from the clock tree on
+ROUTE_HOOKS := tools/route_hooks.tcl
 
 # open tools for pictures and views that the router's database can't give
 OPENROAD := openroad

@@ -1,0 +1,36 @@
+# The router's own commands and options, called by the stages from the
+# clock tree on
+
+# The tree builder spends skew on data paths unless a bound is given.
+proc build_clock_trees {cluster_size max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+}
+
+# Nets of ports under case analysis, such as scan_en, keep all their loads
+# unless asked for.
+proc repair_limits {margin} {
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin
+}
+
+# setup, hold and limits on extracted wires, with the touched nets routed
+# again
+proc repair_routed {setup_margin hold_margin limit_margin rules route_options} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
+    -extract_args [list -ext_model_file $rules] -route_args $route_options
+}
+
+proc mend_route {} {
+  finish_route
+}
+
+# Opens and dead ends in the routed metal, and apart from them the rings,
+# such as a wire that meets a partition's pin twice.
+proc wiring_faults {} {
+  with_output_to_variable text {
+    set count [check_wiring -verbose]
+  }
+  puts -nonewline $text
+  set rings [regexp -all -line {^Loop } $text]
+  return [list [expr {$count - $rings}] $rings]
+}
