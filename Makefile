@@ -24,9 +24,13 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+STDCELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 sram_lef = $(foreach m,$(1),$(KIT)/sg13g2_sram/lef/$(m).lef)
 sram_lib = $(foreach m,$(1),$(KIT)/sg13g2_sram/lib/$(m)_$(SRAM_CORNER_$(2)).lib)
+sram_gds = $(foreach m,$(1),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
 # memories of each level
 SRAMS_sector := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -38,11 +42,14 @@ PARTITION_LEF := $(VIEWS)/$(PARTITION).lef
 PARTITION_LIB_slow := $(VIEWS)/$(PARTITION)_slow.lib
 PARTITION_LIB_typ := $(VIEWS)/$(PARTITION)_typ.lib
 PARTITION_LIB_fast := $(VIEWS)/$(PARTITION)_fast.lib
+PARTITION_GDS := $(VIEWS)/$(PARTITION).gds
 
 MACRO_LEFS_sector := $(call sram_lef,$(SRAMS_sector))
 MACRO_LEFS_coincidence_processor := $(call sram_lef,$(SRAMS_coincidence_processor)) $(PARTITION_LEF)
 MACRO_LIBS_sector = $(call sram_lib,$(SRAMS_sector),$(1))
 MACRO_LIBS_coincidence_processor = $(call sram_lib,$(SRAMS_coincidence_processor),$(1)) $(PARTITION_LIB_$(1))
+MACRO_GDS_sector := $(call sram_gds,$(SRAMS_sector))
+MACRO_GDS_coincidence_processor := $(call sram_gds,$(SRAMS_coincidence_processor)) $(PARTITION_GDS)
 
 # sources and constraints
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -68,8 +75,17 @@ PREVIOUS_scan_stitch := place_global
 PREVIOUS_place_detail := scan_stitch
 CORNERS := slow typ fast
 
-.PHONY: all synth place views pictures ci ci-flow versions clean-flow FORCE
-all: place views pictures
+# stages from the clock tree to the routed level, with the fast corner
+# loaded as well for hold
+ROUTE_STAGES := cts repair_timing route_global route_detail finish
+PREVIOUS_cts := place_detail
+PREVIOUS_repair_timing := cts
+PREVIOUS_route_global := repair_timing
+PREVIOUS_route_detail := route_global
+PREVIOUS_finish := route_detail
+
+.PHONY: all synth place views pictures route $(addprefix route-,$(LEVELS)) ci ci-flow versions clean-flow FORCE
+all: place views pictures route
 
 # environment of every stage
 stage_env = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
@@ -78,6 +94,8 @@ stage_env = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   RC_SETTINGS=$(RC_SETTINGS) SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 previous_odb = $(if $(PREVIOUS_$(2)),$(BUILD)/$(1)/$(PREVIOUS_$(2)).odb)
+corner_env = FAST_STDCELL_LIB=$(STDCELL_LIB_fast) FAST_MACRO_LIBS="$(call MACRO_LIBS_$(1),fast)" \
+  EXTRACTION_RULES=$(EXTRACTION_RULES) ROUTE_HOOKS=$(ROUTE_HOOKS)
 
 # synthesis of one level
 define synth_rules
@@ -100,18 +118,19 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.inputs
 synth: $(BUILD)/$(1)/synth/$(1).v
 endef
 
-# One stage of placement. It reruns when the content of its script, the
-# level's settings, the constraints, the netlist or the previous database
-# changes, and writes its own database.
+# One stage of placement or routing. It reruns when the content of its
+# script, the level's settings, the constraints, the netlist or the previous
+# database changes, and writes its own database. Routing stages get the
+# fast corner's libraries as well.
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: FORCE $(call previous_odb,$(1),$(2)) $(3)
-	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),$(2),slow)' \
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),$(2),slow)$(if $(4), $(4))' \
 	  scripts/stamp $$@ $(call stage_script,$(1),$(2)) flow/common.tcl flow/$(1)/settings.tcl \
 	  $(call SDC_INPUTS,$(1)) $(call previous_odb,$(1),$(2)) $(3)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@echo "$(1): $(2)"
-	@$(call stage_env,$(1),$(2),slow) PREVIOUS=$(call previous_odb,$(1),$(2)) RESULT=$$@ \
+	@$(call stage_env,$(1),$(2),slow) $(4) PREVIOUS=$(call previous_odb,$(1),$(2)) RESULT=$$@ \
 	  $(PNR_RUN) $(call stage_script,$(1),$(2)) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
@@ -127,38 +146,110 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place_detail.odb scripts/layout_picture.tc
 
 place: $(BUILD)/$(1)/place_detail.odb
 pictures: $(BUILD)/$(1)/$(1).png
+
+# The final stage writes the DEF, netlist and parasitics beside its database.
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/finish.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(MACRO_GDS_$(1))
+	@echo "$(1): GDS"
+	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $$< \
+	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(1)) \
+	  --gds $(STDCELL_GDS) $(MACRO_GDS_$(1)) --map $(LAYER_MAP) --output $$@ \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_picture.tcl
+	@echo "$(1): routed picture"
+	@DEF_FILE=$$< TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	  MACRO_LEFS="$(MACRO_LEFS_$(1))" PICTURE=$$@ \
+	  $(OPENROAD_RUN) scripts/layout_picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
+
+route-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
+route: route-$(1)
 endef
 
-# The partition's views for the top, one session for each corner because a
-# session with several corners loaded gives the fast view slow clock-to-output
-# times.
+# The routed partition's views for the top, one session for each corner
+# because a session with several corners loaded gives the fast view slow
+# clock-to-output times.
 define view_rules
-$(VIEWS)/$(PARTITION)_$(1).inputs: FORCE $(BUILD)/$(PARTITION)/place_detail.odb
-	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(PARTITION),views,$(1))' \
+$(VIEWS)/$(PARTITION)_$(1).inputs: FORCE $(BUILD)/$(PARTITION)/finish.odb
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(PARTITION),views,$(1)) EXTRACTION_RULES=$(EXTRACTION_RULES)' \
 	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(PARTITION)/settings.tcl \
-	  $(call SDC_INPUTS,$(PARTITION)) $(BUILD)/$(PARTITION)/place_detail.odb
+	  $(call SDC_INPUTS,$(PARTITION)) $(BUILD)/$(PARTITION)/finish.odb
 
 $(PARTITION_LIB_$(1)): $(VIEWS)/$(PARTITION)_$(1).inputs
 	@echo "$(PARTITION): $(1) views"
-	@$(call stage_env,$(PARTITION),views,$(1)) CORNER=$(1) PREVIOUS=$(BUILD)/$(PARTITION)/place_detail.odb \
-	  VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
-	  || { tail -30 $(VIEWS)/$(1).log; exit 1; }
+	@$(call stage_env,$(PARTITION),views,$(1)) CORNER=$(1) PREVIOUS=$(BUILD)/$(PARTITION)/finish.odb \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl \
+	  > $(VIEWS)/$(1).log 2>&1 || { tail -30 $(VIEWS)/$(1).log; exit 1; }
 
 views: $(PARTITION_LIB_$(1))
 endef
 
+# KLayout's Python for the GDS
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
 # what every stage of a level reads besides its netlist
 LEVEL_INPUTS_sector :=
 LEVEL_INPUTS_coincidence_processor := $(PARTITION_LEF) $(PARTITION_LIB_slow)
+ROUTE_INPUTS_sector :=
+ROUTE_INPUTS_coincidence_processor := $(PARTITION_LIB_fast)
 
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l))))))
+$(foreach l,$(LEVELS),$(foreach s,$(ROUTE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l)) $(ROUTE_INPUTS_$(l)) flow/corners.tcl $(ROUTE_HOOKS),$(call corner_env,$(l))))))
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 $(foreach c,$(CORNERS),$(eval $(call view_rules,$(c))))
 
 # the LEF comes from the slow corner's session
 $(PARTITION_LEF): $(PARTITION_LIB_slow)
 	@test -f $@
+
+# the partition's layout for the top's GDS
+$(PARTITION_GDS): $(BUILD)/$(PARTITION)/final/$(PARTITION).gds
+	@mkdir -p $(@D)
+	cp $< $@
+views: $(PARTITION_GDS)
+
+# Equivalence of each level's synthesized and scan-stitched netlists to the
+# RTL, with the partition a black box at the top. The stitched netlist is
+# compared in functional mode, with scan_en and test_mode held low and the
+# scan outputs left out.
+EQUIV_BUILD := $(BUILD)/equivalence
+EQUIV_NETLISTS := synth scan_stitch
+EQUIV_CLOCKS_sector := sclk cclk
+EQUIV_CLOCKS_coincidence_processor := cclk sclk0 sclk1 sclk2 sclk3
+EQUIV_HELD_scan_stitch := scan_en test_mode
+EQUIV_REMOVED_scan_stitch := scan_out
+equiv_netlist = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(2).v)
+
+define equivalence_rules
+$(EQUIV_BUILD)/$(1)/$(2).inputs: FORCE $(call equiv_netlist,$(1),$(2))
+	@STAMP_TEXT='$(EQUIV_RUN) $(EQUIV_CLOCKS_$(1)) $(BLACKBOXES_$(1)) $(EQUIV_HELD_$(2)) $(EQUIV_REMOVED_$(2))' \
+	  scripts/stamp $$@ $(EQUIV_SCRIPT) tools/tools.mk $(RTL_FILES) $(call equiv_netlist,$(1),$(2))
+
+$(EQUIV_BUILD)/$(1)/$(2).passed: $(EQUIV_BUILD)/$(1)/$(2).inputs
+	@echo "$(1): equivalence of the $(2) netlist"
+	@rm -f $$@
+	@LEVEL=$(1) NETLIST=$(call equiv_netlist,$(1),$(2)) WORK_DIR=$(EQUIV_BUILD)/$(1)/$(2) \
+	  RTL="$(RTL_FILES)" LIBS="$(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_$(1)),slow)" \
+	  BLACKBOXES="$(BLACKBOXES_$(1))" CLOCKS="$(EQUIV_CLOCKS_$(1))" \
+	  HELD_INPUTS="$(EQUIV_HELD_$(2))" REMOVED_OUTPUTS="$(EQUIV_REMOVED_$(2))" THREADS=$(THREADS) \
+	  $(EQUIV_RUN)
+	@cp $(EQUIV_BUILD)/$(1)/$(2)/summary.txt $$@
+
+equivalence-$(1): $(EQUIV_BUILD)/$(1)/$(2).passed
+endef
+
+$(foreach l,$(LEVELS),$(foreach n,$(EQUIV_NETLISTS),$(eval $(call equivalence_rules,$(l),$(n)))))
+
+# the stitch stage writes its netlist beside its database
+$(BUILD)/%/scan_stitch.v: $(BUILD)/%/scan_stitch.odb
+	@test -f $@ || { echo "$@ is missing: run the stitch stage again"; exit 1; }
+
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
 
 # Landing check: the partition through global placement, and on to its
 # stitched chains and legal placement, whose DEF the floorplan and early

@@ -156,4 +156,7 @@ close $out
 # the design is repaired after the clock tree.
 check_constraints
 
+# stitched netlist for the equivalence check
+write_verilog [file rootname $::env(RESULT)].v
+
 save_stage

@@ -1,4 +1,4 @@
-# Abstract views of the placed partition for the top: the LEF from the slow
+# Abstract views of the routed partition for the top: the LEF from the slow
 # corner's session and a timing model for each corner
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
@@ -19,25 +19,158 @@ foreach source [glob [file dirname $::env(SDC_FILE)]/$level*] {
   close $in
   close $out
 }
+set ::clock_tree_built 1
 open_stage $sdc_dir/[file tail $::env(SDC_FILE)]
 
-estimate_parasitics -placement
+# The clock trees' latency goes into the model from extracted wires, with
+# the corner's spread on capacitance as in the routed level's own timing.
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+set file $views_dir/${level}_$corner.spef
+write_spef $file
+if {[dict exists $capacitance_scale $corner]} {
+  set in [open $file]
+  set parasitics [read $in]
+  close $in
+  if {![regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT [dict get $capacitance_scale $corner] PF" parasitics]} {
+    error "$file gives its capacitance in another unit than 1 PF"
+  }
+  set out [open $file w]
+  puts -nonewline $out $parasitics
+  close $out
+}
+read_spef $file
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
-# Every layer that the partition uses is blocked over its whole area, so the
-# top routes nothing across it. TopMetal1 holds only the supply straps,
-# which are pins, and its blockage is dropped so that the top's straps can
-# run over them.
+# Every layer is blocked over the partition, so the top routes nothing
+# across it, but for a strip along the west and east edges that holds the
+# pins. In that strip each port's own wires and vias join its pin, and the
+# wires of other nets stay blocked. A blockage right up to the pins, over
+# the partition's own wires at them, left the top's router shorts there.
+# TopMetal1 holds only the supply straps, which are pins, and is not
+# blocked, so that the top's straps can run over them.
+proc strip_shapes {net strip width} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set boxes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+      }
+    } else {
+      lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} {
+      continue
+    }
+    foreach {left right} [list 0 $strip [expr {$width - $strip}] $width] {
+      if {$x1 < $right && $x2 > $left} {
+        lappend shapes [list [$layer getName] [expr {max($x1, $left)}] $y1 [expr {min($x2, $right)}] $y2]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc lef_rects {shapes indent} {
+  set text ""
+  foreach shape [lsort -index 0 $shapes] {
+    lassign $shape layer x1 y1 x2 y2
+    append text "$indent  LAYER $layer ;\n$indent    RECT  [microns $x1] [microns $y1] [microns $x2] [microns $y2] ;\n"
+  }
+  return $text
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   set in [open $views_dir/$level.lef]
   set text [read $in]
   close $in
+
+  # The abstract states each pin's gate area for the pin's own layer only,
+  # and the top's router then passed long Metal4 wires into Metal5 pins
+  # that sign-off found over the antenna ratio. The partition reaches its
+  # gates through every layer below the pin, so the area holds for all.
+  if {![regsub -all {(\n *ANTENNA(?:GATE|DIFF)AREA [0-9.]+) LAYER \S+ ;} $text {\1 ;} text]} {
+    error "the abstract of $level states no antenna areas"
+  }
+
+  set block [ord::get_db_block]
+  set width [[$block getDieArea] dx]
+  set height [[$block getDieArea] dy]
+  set strip [dbu $abstract_pin_strip]
+
+  # Cells and the supply grid stay in the core and must leave the strips
+  # clear.
+  set core [$block getCoreArea]
+  if {[$core xMin] < $strip || [$core xMax] > $width - $strip} {
+    error "the core of $level reaches into the pin strips"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {([$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1")
+            && ([$box xMin] < $strip || [$box xMax] > $width - $strip)} {
+          error "[$net getName] has metal in the pin strip at x [microns [$box xMin]] um"
+        }
+      }
+    }
+  }
+
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set shapes [strip_shapes $net $strip $width]
+    set ports [$net getBTerms]
+    if {[llength $ports] == 0} {
+      lappend blocked {*}$shapes
+      continue
+    }
+    if {[llength $shapes] == 0} {
+      continue
+    }
+    set name [[lindex $ports 0] getName]
+    set pin [string first "\n  PIN $name\n" $text]
+    set end [string first "\n    END\n  END $name\n" $text $pin]
+    if {$pin < 0 || $end < 0} {
+      error "the abstract of $level has no port geometry for $name"
+    }
+    set text "[string range $text 0 $end][lef_rects $shapes {    }][string range $text [expr {$end + 1}] end]"
+  }
+
   set obs [string first "\n  OBS\n" $text]
-  set blockages [string range $text $obs end]
-  regsub {\n *LAYER TopMetal1 ;\n( *RECT [^\n]*\n)+(?= *(LAYER|END))} $blockages "\n" blockages
-  set text "[string range $text 0 [expr {$obs - 1}]]$blockages"
+  set close [string first "\n  END\nEND $level" $text $obs]
+  if {$obs < 0 || $close < 0} {
+    error "the abstract of $level has no blockage section"
+  }
+  set blockages "    LAYER Metal1 ;\n      RECT  0 0 [microns $width] [microns $height] ;\n"
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    append blockages "    LAYER $layer ;\n      RECT  [microns $strip] 0 [microns [expr {$width - $strip}]] [microns $height] ;\n"
+  }
+  append blockages [lef_rects $blocked {  }]
+  set text "[string range $text 0 [expr {$obs + 6}]]$blockages[string range $text [expr {$close + 1}] end]"
   set out [open $views_dir/$level.lef w]
   puts -nonewline $out $text
   close $out
+  puts "[llength $blocked] shapes of other nets blocked in the pin strips"
 }

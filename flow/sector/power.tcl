@@ -28,7 +28,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch 
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset $top_strap_offset \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# A via stack along the whole rail closed Metal2 to Metal4 for vertical
+# wires at every strap, so one 10-cut via joins each strap to its rail.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 10
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -42,3 +42,49 @@ set placement_density 0.55
 set scan_chains {{0 sclk} {1 cclk} {2 cclk} {3 cclk} {4 cclk}}
 set chain_limit 1000
 set synchronizer_first_stages {*stage1*}
+
+# cells that no repair may add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2
+  sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# Clock tree. The tree builder picks its own buffers and inverters, which
+# gave cclk 0.4 ns less latency than a list of buffers alone. Each clock
+# port without a tree gets a buffer of its own.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set clock_port_buffer sg13g2_buf_16
+set root_gated_clocks {}
+# SRAM clock pins within this of their registers' mean arrival, by at
+# most so many buffers each
+set sram_cells RM_IHPSG13_*
+set sram_clock_buffer sg13g2_buf_2
+set sram_clock_window 0.08
+set sram_clock_buffers 4
+
+# Repair. Sign-off reads the slow corner with 12% more wire capacitance
+# than the extraction rules give, which cost a window unit path 0.33 ns,
+# so setup is repaired with margins of that size.
+set setup_margin 0.3
+# The SRAMs' hold checks want about 0.1 ns in hand at both corners.
+set hold_margin 0.1
+# Percent of the slew and capacitance limits kept in hand, for the same
+# spread of wire capacitance at sign-off.
+set limit_margin 15
+
+# global route
+set route_setup_margin 0.3
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set routed_setup_margin 0.2
+set routed_hold_margin 0.03
+
+# Finish. The extraction rules are nominal, and the corners are read with
+# the spread of the kit's other rule sets on wire capacitance, as sign-off
+# does.
+set capacitance_scale {slow 1.12 fast 0.88}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# abstract view: the strip along the pin edges that is left open
+set abstract_pin_strip 2.0

@@ -1,0 +1,44 @@
+# Repairs behind the clock tree: limits, the scan enable's buffer tree,
+# setup at the slow corner and hold at both, then legal placement again
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+open_corners
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Placement's own repair leaves chains of rebuffer cells, up to twenty in a
+# row on the reset nets, which later repairs only add to. They are taken
+# out by name, since remove_buffers without names strips every buffer,
+# the clock trees too.
+set chains {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend chains [$inst getName]
+  }
+}
+puts "[llength $chains] buffers of placement taken out"
+if {[llength $chains] > 0} {
+  remove_buffers {*}$chains
+}
+
+# A buffer on every port but the clocks and the constant ones, so that no
+# port meets logic straight. scan_en and test_mode are held by case
+# analysis in this mode, and their nets get buffer trees only when asked.
+buffer_ports
+repair_limits $limit_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners repair_timing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $report_dir/repair_timing_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -corner fast > $report_dir/repair_timing_hold_paths.rpt
+report_utilization $report_dir/repair_timing_utilization.rpt
+
+save_stage

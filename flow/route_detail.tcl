@@ -1,0 +1,42 @@
+# Detailed route on the global route's guides, with timing
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+open_corners
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+
+# Extracted wires move hold at the SRAMs' inputs by several tens of ps
+# against the global route's estimate, so setup, hold and the limits are
+# repaired once more on them, and the touched nets routed again.
+repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $::env(EXTRACTION_RULES) \
+  $route_options
+
+# markers and faults of wiring that the route left
+set violations [router_violations $report_dir/route_detail_drc.rpt]
+lassign [wiring_faults] wiring rings
+if {$violations + $wiring + $rings > 0} {
+  mend_route
+  set violations [router_violations $report_dir/route_detail_drc.rpt]
+  lassign [wiring_faults] wiring rings
+}
+set antennas [check_antennas -report_file $report_dir/route_detail_antennas.rpt]
+
+set out [open $report_dir/route_detail.rpt w]
+puts $out "router violations  $violations"
+puts $out "antenna violations $antennas"
+puts $out "wiring faults      $wiring"
+puts $out "rings of wire      $rings"
+close $out
+
+# The database is kept with faults too, for the report and a later repair,
+# and the stage then stops.
+save_stage
+if {$violations + $antennas + $wiring > 0} {
+  file copy -force $::env(RESULT) $build_dir/route_detail_faults.odb
+  error "the route left $violations router violations, $antennas antenna violations and $wiring wiring faults"
+}
