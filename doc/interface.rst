@@ -77,7 +77,7 @@ hold their response until the access has finished. Responses:
 ==========  =========================================================
 
 A write with ``axi_wstrb`` other than ``4'hF`` answers SLVERR and writes
-nothing.
+nothing. Registers are word aligned, and address bits 1 and 0 are ignored.
 
 Top registers
 =============

@@ -121,3 +121,10 @@ workload = "test=workload"
 # this size; a release leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# Registers are 32 bits wide and word aligned, so the byte offset within a
+# word is not decoded.
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "word-aligned 32-bit registers; the byte offset bits are ignored"

@@ -162,14 +162,14 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
-# The peers' due singles arrive in the full single format. The window
-# compares only their time, in differences short enough to be exact while
+# The peers' due singles arrive in the full single format and the partner
+# query as a whole time. The window compares only their time, in differences short enough to be exact while
 # entries expire, so the coordinates, class, sector and upper tick bits of
 # these ports are not read.
 [[allow]]
 what = "unread_input"
-names = ["next_due_data*", "opposite_due_data*", "previous_due_data*"]
-reason = "the peers' due singles carry the whole single; only the low bits of their time are compared"
+names = ["next_due_data*", "opposite_due_data*", "previous_due_data*", "partner_time*"]
+reason = "the peers' due singles and the partner query carry whole words; only the low bits of their time are compared"
 
 # the partition's own bench, aimed at the window unit
 [[extra_bench]]
