@@ -41,3 +41,24 @@ after the stage, in um2. Each run has a record beside this file.
      - 115,181
      - not routed
      - 2,046,030 (east region, with banks)
+   * - r02
+     - b38fd50
+     - sector
+     - routed, filled, GDS
+     - +0.062
+     - 0
+     - +0.052
+     - 1,263 (free tracks)
+     - 0 router markers
+     - 951,385 (with SRAMs)
+   * - r02
+     - b38fd50
+     - coincidence_processor
+     - routed, filled, GDS
+     - +0.248
+     - 0
+     - +0.090
+     - 3,476 (free tracks)
+     - 0 router markers
+     - 2,093,799 (own region, with banks)
+
