@@ -251,12 +251,22 @@ $(BUILD)/%/scan_stitch.v: $(BUILD)/%/scan_stitch.odb
 .PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
+# Floorplan and scan targets of a placed level, on its detailed placement
+define floorplan_check_rules
+check-floorplan-$(1): $(BUILD)/$(1)/place_detail.odb
+	python3 scripts/check_floorplan.py $(BUILD)/$(1)/place_detail.def flow/$(1)/settings.tcl \
+	  $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(1))
+endef
+$(foreach l,$(LEVELS),$(eval $(call floorplan_check_rules,$(l))))
+.PHONY: $(addprefix check-floorplan-,$(LEVELS))
+
 # Landing check: the partition through global placement, and on to its
 # stitched chains and legal placement, whose DEF the floorplan and early
 # sign-off checks read. Its stages fail on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro and an unconnected
 # supply.
-ci: ci-flow
+ci:
+	scripts/ci
 ci-flow: $(BUILD)/$(PARTITION)/place_detail.odb
 
 versions:

@@ -38,6 +38,8 @@ name = "sector"
 lef = "$views/sector.lef"
 gds = "$views/sector.gds"
 lib = { slow = "$views/sector_slow.lib", typical = "$views/sector_typ.lib", fast = "$views/sector_fast.lib" }
+# the partition's own run, whose drc and lvs judged this GDS
+report = "build/signoff/sector/report.json"
 
 # ports that the specification's budgets leave out
 [[timing.port]]
