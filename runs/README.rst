@@ -61,4 +61,24 @@ after the stage, in um2. Each run has a record beside this file.
      - 3,476 (free tracks)
      - 0 router markers
      - 2,093,799 (own region, with banks)
+   * - r03
+     - b38fd50
+     - sector
+     - whole sign-off
+     - +0.028
+     - 0
+     - +0.073
+     - not judged
+     - drc pass
+     - 608,750 (cells)
+   * - r03
+     - b38fd50
+     - coincidence_processor
+     - whole sign-off
+     - slack check passed
+     - 0
+     - slack check passed
+     - not judged
+     - see r03
+     - see r03
 

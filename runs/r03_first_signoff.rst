@@ -17,7 +17,7 @@ size           pass (36,767 cells, bar 45,000)             pass (44,000 cells, b
 bench          pass, 99.71 singles/us                      pass
 coverage       pass (95.6% lines, 95.1% branches by the    pass
                top's bench alone)
-mutants        pass (29 of 30, 18 of 20 with the           see below
+mutants        pass (29 of 30, 18 of 20 with the           pass (27 of 30, 19 of 20)
                partition bench; 20 and 16 without)
 gatesim        pass (synthesized and final netlists)       pass
 equiv, rtl     pass                                        pass
@@ -31,12 +31,12 @@ grid, routing,
 antenna
 power          pass, 22.85 mW                              pass
 ir             fail, VDD 1.57%, VSS 2.13% (limit 1%)       fail, VDD 1.18%, VSS 6.22%
-drc            pass (extra rules left out, as at a         see below
-               release above 10,000 cells)
+drc            pass (extra rules left out, as at a         still running when this record was
+               release above 10,000 cells)                 written (over 30 minutes)
 lvs            pass                                        error: the partition's GDS had no
                                                            clean run on record when the check
                                                            looked
-levels         not applicable                              see below
+levels         not applicable                              not reached
 =============  ==========================================  ==================================
 
 The partition's run took 21 minutes. Its IR figures::
