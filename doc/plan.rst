@@ -454,7 +454,8 @@ Core                  ``rst_n`` low, core soft reset                  cclk
 Control               ``rst_n`` low                                   aclk
 Sector configuration  ``rst_n`` low                                   cclk
 Sector core side      ``rst_n`` low, the sector's reset sequence      cclk
-Sector sclk side      ``rst_n`` low, the sector's reset sequence      sclk
+Sector sclk side      the sector's reset sequence (``rst_n`` low      sclk
+                      sets its request at once)
 ====================  ==============================================  ==========
 
 The core reset clears the triple assembler, emission-time unit, release

@@ -115,7 +115,11 @@ module sector
 
   // resets
   assign core_reset_in_n = rst_n & ~core_reset_request;
-  assign sclk_reset_in_n = rst_n & ~sclk_reset_request;
+  // The sclk side takes its reset only from the reset sequence, whose
+  // request is set at once by the configuration reset (so rst_n still
+  // asserts it asynchronously, with sclk stopped too) and is released from
+  // a cclk flop inside the partition, close to the synchronizer.
+  assign sclk_reset_in_n = ~sclk_reset_request;
 
   reset_sync u_config_reset (
     .clock(cclk),
