@@ -1,4 +1,4 @@
-# Top power grid: rails on Metal1, straps on Metal5 and TopMetal1. The
+# Top power grid: rails on Metal1, straps on TopMetal1. The
 # TopMetal1 straps fall right on the partitions' own supply pins, which are
 # their TopMetal1 straps, so the two grids join where they overlap.
 source [file join [file dirname [info script]] .. common.tcl]
@@ -35,26 +35,22 @@ set top_strap_offset [expr {fmod([microns $first_middle] + $top_strap_width / 2,
 puts [format "TopMetal1 straps %.2f um wide at a %.2f um pitch, offset %.2f um" \
   $top_strap_width $top_strap_pitch $top_strap_offset]
 
-# core grid, each Metal5 strap right over a rail of its own net as in the
-# partition
+# Core grid: rails on Metal1, each joined by a via stack to every TopMetal1
+# strap of its own net that it crosses, as in the partition. (Metal5 straps
+# along the rails met them through one via of at most 10 cuts over the whole
+# width, so those rails were fed at one place only: 6.22% drop on VSS in r03.)
+# The lowest row gives the rails' offset and on which row edges VDD runs, for
+# the channel straps below.
 set lowest [lindex [lsort -command compare_rows [[ord::get_db_block] getRows]] 0]
 set row_height [microns [[$lowest getSite] getHeight]]
 set row_offset [expr {fmod([microns [expr {[[$lowest getBBox] yMin] - [[[ord::get_db_block] getCoreArea] yMin]}]], 2 * $row_height)}]
 set vdd_edge [expr {[$lowest getOrient] eq "R0" ? 1 : 2}]
-set strap_offset [expr {$row_offset + $vdd_edge * $row_height - $strap_width / 2}]
-set strap_spacing [expr {$strap_rows_apart * $row_height - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch \
-  -spacing $strap_spacing -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset $top_strap_offset \
   -extend_to_boundary
-# A via stack along the whole rail closed Metal2 to Metal4 for vertical
-# wires at every strap, so one 10-cut via joins each strap to its rail.
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 10
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # banks: Metal5 straps across their Metal4 supply pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -starts_with POWER
@@ -68,7 +64,7 @@ pdngen
 # Links to the partitions. The core grid stops at their edges, so TopMetal1
 # straps are drawn over the whole column right on the partitions' pins, and
 # each channel gets a VDD and a VSS strap on Metal5 that runs on into the
-# spine. Like the core grid's, these straps lie over rails of their own net.
+# spine, on the row edges of its own net.
 # Vias are then added where the links cross the grid.
 proc draw_strap {net_name layer_name x1 y1 x2 y2} {
   set block [ord::get_db_block]

@@ -35,11 +35,9 @@ set north_ports {axi_* aclk_phase cclk rst_n}
 set south_ports {scan_* test_mode}
 set east_pin_span 400.0
 
-# power grid, the Metal1 and Metal5 parts as in the partition
+# power grid, rails and straps as in the partition
 set rail_width 0.44
 set strap_width 2.2
-set strap_pitch 75.6
-set strap_rows_apart 9
 set macro_strap_pitch 20.0
 
 # routing

@@ -23,9 +23,6 @@ set pin_layers_vertical {Metal2 Metal4}
 # power grid
 set rail_width 0.44
 set strap_width 2.2
-# Metal5 straps every 20 rows, the VSS strap 9 rows above the VDD strap
-set strap_pitch 75.6
-set strap_rows_apart 9
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
