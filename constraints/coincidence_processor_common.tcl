@@ -53,17 +53,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # sector clocks and cclk
-# Each partition's timing view checks rst_n against its sclk, at the sclk
-# side's reset synchronizer, and link_up against cclk, at the synchronizer of
-# the reset sequence. The clocks are asynchronous, so these paths get the
-# crossing bound of the partition itself.
+# Each partition's timing view checks link_up against cclk, at the
+# synchronizer of the reset sequence. The clocks are asynchronous, so this
+# path gets the crossing bound of the partition itself.
 foreach sector {0 1 2 3} {
-  # rst_n into the sclk side's reset synchronizer
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks sclk$sector]
-  # link_up into the reset sequence's synchronizer
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sclk$sector] -to [get_clocks cclk]
-  # No hold relation exists between the two asynchronous clocks.
-  set_false_path -hold -from [get_clocks cclk] -to [get_clocks sclk$sector]
   # No hold relation exists between the two asynchronous clocks.
   set_false_path -hold -from [get_clocks sclk$sector] -to [get_clocks cclk]
 }

@@ -88,11 +88,12 @@ result [expr {[llength $bare] == 0}] "parasitics $mode $corner: [llength $bare] 
 set ::clock_tree_built 1
 with_output_to_variable messages {
   read_sdc $::env(SDC_FILE)
+  read_sdc $::env(CROSSINGS_SDC)
 }
 puts -nonewline $messages
 set misses [regexp -all -line -inline {^.*(?:not found|does nothing).*$} $messages]
 if {[llength $misses] > 0} {
-  error "constraints of $::env(SDC_FILE) match nothing: [join $misses {; }]"
+  error "constraints of $::env(SDC_FILE) or $::env(CROSSINGS_SDC) match nothing: [join $misses {; }]"
 }
 set_propagated_clock [all_clocks]
 
