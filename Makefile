@@ -84,7 +84,7 @@ PREVIOUS_route_global := repair_timing
 PREVIOUS_route_detail := route_global
 PREVIOUS_finish := route_detail
 
-.PHONY: all synth place views pictures route $(addprefix route-,$(LEVELS)) ci ci-flow versions clean-flow FORCE
+.PHONY: all synth place views pictures route $(addprefix route-,$(LEVELS)) signoff ci ci-flow versions clean-flow FORCE
 all: place views pictures route
 
 # environment of every stage
@@ -268,6 +268,12 @@ $(foreach l,$(LEVELS),$(eval $(call floorplan_check_rules,$(l))))
 ci:
 	scripts/ci
 ci-flow: $(BUILD)/$(PARTITION)/place_detail.odb
+
+# Whole sign-off: both levels rebuilt to GDS, then the sign-off command at
+# each level (the partition first) and the project's own checks.
+SIGNOFF_JOBS ?= 7
+signoff: route views
+	JOBS=$(SIGNOFF_JOBS) scripts/signoff_all
 
 versions:
 	@$(TOOL_VERSIONS)
