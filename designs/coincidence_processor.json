@@ -87,7 +87,8 @@
       "+test=review",
       "+test=histogram",
       "+test=limits",
-      "+test=registers"
+      "+test=registers",
+      "+test=deep"
     ]
   },
   "spec": "doc/plan.rst",

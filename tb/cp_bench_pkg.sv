@@ -380,6 +380,7 @@ package cp_bench_pkg;
       k = s.sector;
       arrival_time = edge_time(k, edges[3]);
       s.arrival = cycle_at(arrival_time);
+      s.arrival_cycle = s.arrival - offset_unwrapped - TIME_BASE;
       s.near_edge = near_cclk_edge(arrival_time);
       s.first_edge = edges[0];
       s.last_edge = edges[3];
@@ -643,6 +644,27 @@ package cp_bench_pkg;
       wait_cycles(RELEASE_DELAY + 60);
     endtask
 
+    // link_up falls at an edge and the clock stops 8 edges later. It
+    // restarts with a new phase, and link_up rises after 64 stable cycles.
+    function void plan_link_stop(int k, longint drop_edge, longint stopped_ps);
+      longint keep_until;
+      longint stop_time;
+      longint restart_time;
+      up_plan[k][drop_edge] = 0;
+      model.new_sector_epoch(k);
+      keep_until = drop_edge + 8;
+      delete_words_from(k, keep_until + 1);
+      stop_time = edge_time(k, keep_until);
+      restart_time = stop_time + stopped_ps + rng.range(0, 9999);
+      segment_last_edge[k][segment_last_edge[k].size() - 1] = keep_until;
+      segment_first_edge[k].push_back(keep_until + 1);
+      segment_first_time[k].push_back(restart_time);
+      segment_last_edge[k].push_back(-1);
+      up_rise_edge[k] = keep_until + 1 + 64;
+      up_plan[k][up_rise_edge[k]] = 1;
+      next_free[k] = up_rise_edge[k] + 1;
+    endfunction
+
     // Drops link_up at one word of a single and, with stop_clock, stops the
     // clock 8 edges later; it restarts with a new phase and link_up rises
     // after 64 stable cycles. The link is idle for 16 edges before the cut
@@ -652,7 +674,6 @@ package cp_bench_pkg;
       single_event queued [$];
       single_event victim;
       longint drop_edge;
-      longint keep_until;
       link_active[k] = 0;
       victim = null;
       queued = planned[k];
@@ -673,25 +694,15 @@ package cp_bench_pkg;
         end
         if (queued[i].last_edge >= drop_edge) model.mark_lost(queued[i]);
       end
-      up_plan[k][drop_edge] = 0;
-      model.new_sector_epoch(k);
       if (stop_clock) begin
-        longint stop_time;
-        longint restart_time;
-        keep_until = drop_edge + 8;
-        delete_words_from(k, keep_until + 1);
-        stop_time = edge_time(k, keep_until);
-        restart_time = stop_time + stopped_ps + rng.range(0, 9999);
-        segment_last_edge[k][segment_last_edge[k].size() - 1] = keep_until;
-        segment_first_edge[k].push_back(keep_until + 1);
-        segment_first_time[k].push_back(restart_time);
-        segment_last_edge[k].push_back(-1);
-        up_rise_edge[k] = keep_until + 1 + 64;
+        plan_link_stop(k, drop_edge, stopped_ps);
       end else begin
+        up_plan[k][drop_edge] = 0;
+        model.new_sector_epoch(k);
         up_rise_edge[k] = drop_edge + stopped_ps / sclk_period[k];
+        up_plan[k][up_rise_edge[k]] = 1;
+        next_free[k] = up_rise_edge[k] + 1;
       end
-      up_plan[k][up_rise_edge[k]] = 1;
-      next_free[k] = up_rise_edge[k] + 1;
       note($sformatf("link %0d: link_up falls at word %0d of a single, rises at edge %0d%s", k, word_index,
                      up_rise_edge[k], stop_clock ? ", clock stopped" : ""));
     endtask
@@ -1048,11 +1059,14 @@ package cp_bench_pkg;
     task write_time_offset(logic [19:0] value);
       logic [19:0] difference;
       longint time_before;
+      longint first_cycle;
       time_before = ct_now();
+      first_cycle = cycle;
       difference = value - time_offset_register;
       write_ok(REG_TIME_OFFSET, {12'd0, value});
       time_offset_register = value;
       offset_unwrapped += longint'($signed(difference));
+      model.time_moved(first_cycle, cycle, offset_unwrapped + TIME_BASE);
       model.time_jump(time_before, ct_now());
     endtask
 
@@ -1460,15 +1474,16 @@ package cp_bench_pkg;
       longint accepted;
       longint late;
       longint early;
+      longint evicted;
       longint energy;
       longint framing_errors;
       string prefix;
-      model.sector_counts(k, accepted, late, early, energy, framing_errors);
+      model.sector_counts(k, accepted, late, early, evicted, energy, framing_errors);
       prefix = $sformatf("%s sector %0d", when, k);
       check_counter(sector_address(k, SECTOR_COUNT_ACCEPTED), {prefix, " COUNT_ACCEPTED"}, accepted, accepted);
       check_counter(sector_address(k, SECTOR_COUNT_LATE), {prefix, " COUNT_LATE"}, late, late);
       check_counter(sector_address(k, SECTOR_COUNT_EARLY), {prefix, " COUNT_EARLY"}, early, early);
-      check_counter(sector_address(k, SECTOR_COUNT_EVICTED), {prefix, " COUNT_EVICTED"}, 0, 0);
+      check_counter(sector_address(k, SECTOR_COUNT_EVICTED), {prefix, " COUNT_EVICTED"}, evicted, evicted);
       check_counter(sector_address(k, SECTOR_COUNT_ENERGY), {prefix, " COUNT_ENERGY"}, energy, energy);
       check_counter(sector_address(k, SECTOR_COUNT_FIFO_FULL), {prefix, " COUNT_FIFO_FULL"}, 0, 0);
       check_counter(sector_address(k, SECTOR_COUNT_FRAMING), {prefix, " COUNT_FRAMING"}, framing_errors, framing_errors);
@@ -1478,9 +1493,12 @@ package cp_bench_pkg;
       for (int k = 0; k < 4; k++) check_sector_counters(k, when);
       check_top_counters(when);
       for (int k = 0; k < 4; k++) begin
-        if (model.window_occupancy(k) > WINDOW_DEPTH)
-          fail($sformatf("stimulus: sector %0d holds %0d live entries, beyond the window budget", k,
-                         model.window_occupancy(k)));
+        if (model.window_unsure[k] > 0)
+          fail($sformatf("stimulus: sector %0d's window fills up %0d times where one cycle decides an eviction", k,
+                         model.window_unsure[k]));
+        if (model.evicted_in_use[k] > 0)
+          fail($sformatf("stimulus: sector %0d pushes out %0d singles near a 511 keV single", k,
+                         model.evicted_in_use[k]));
       end
     endtask
 
@@ -1565,6 +1583,37 @@ package cp_bench_pkg;
       wait_running(1 << k, REJOIN_REQUIRED_CYCLES, took);
       check_rejoin(k, took, REJOIN_SPEC_CYCLES, "link_up rose");
       resume_sector(k, 1, 3);
+    endtask
+
+    // A crystal read issued a number of cycles before link_up falls on an
+    // idle link, whose clock stops 8 edges later. An answer that comes in
+    // the last edges is still high when the clock stops, and stays so on
+    // the sclk side until the reset sequence resets it. The read itself may
+    // answer OKAY or SLVERR, but the sector's registers, read during the
+    // drain, must answer with their own values.
+    task command_before_stop(int k, int lead_cycles);
+      longint drop_edge;
+      longint drop_cycle;
+      longint took;
+      logic [1:0] response;
+      model_settings st;
+      st = model.settings;
+      wait_link_idle(k);
+      drop_edge = link_edge[k] + lead_cycles + 40;
+      plan_link_stop(k, drop_edge, longint'(300) * CCLK_PS);
+      drop_cycle = cycle_at(edge_time(k, drop_edge)) - offset_unwrapped - TIME_BASE;
+      while (cycle < drop_cycle - lead_cycles) @(negedge vif.cclk);
+      axi_write(sector_address(k, SECTOR_CRYSTAL_COMMAND), 32'd2, response);
+      if (response !== OKAY && response !== SLVERR)
+        fail($sformatf("crystal read %0d cycles before link %0d stops answered %0d", lead_cycles, k, response));
+      expect_read(sector_address(k, SECTOR_PAIR_WINDOW), 32'(st.pair_window), '1, OKAY,
+                  $sformatf("in the drain after a crystal read %0d cycles before the stop", lead_cycles));
+      expect_read(sector_address(k, SECTOR_CONTROL), 32'd1, '1, OKAY,
+                  $sformatf("in the drain after a crystal read %0d cycles before the stop", lead_cycles));
+      wait_sector_state(k, 3, 600);
+      while (link_edge[k] < up_rise_edge[k]) @(negedge vif.cclk);
+      wait_running(1 << k, REJOIN_REQUIRED_CYCLES, took);
+      check_rejoin(k, took, REJOIN_SPEC_CYCLES, "link_up rose");
     endtask
 
     task core_soft_reset();
@@ -2454,6 +2503,156 @@ package cp_bench_pkg;
       compare_histogram("drain after the overload");
     endtask
 
+    ////////////////////////////////////////////////////////////////////////
+    // deep windows
+
+    // Prompts on one link, back to back and 14 cycles ahead of their tick.
+    // Once core_time has moved back they lie above every single that
+    // follows, so they fill the top of the window.
+    function void send_fillers(int k, int count, output longint oldest, output longint newest);
+      oldest = longint'(1) <<< 60;
+      newest = 0;
+      for (int i = 0; i < count; i++) begin
+        single_event s;
+        longint first;
+        first = frame_start(k);
+        s = new_single(k, random_crystal(k), (cycle_at(edge_time(k, first + 3)) + 14) * 1024 + rng.range(0, 1023),
+                       KIND_PROMPT, 0);
+        commit_frame(s, first, 0);
+        if (s.tick() < oldest) oldest = s.tick();
+        if (s.tick() > newest) newest = s.tick();
+      end
+    endfunction
+
+    // A TIME_OFFSET write with every link idle around it, because the
+    // window unit judges a single's lateness by core_time at the pop.
+    task move_time_back(int cycles);
+      for (int k = 0; k < 4; k++) wait_link_idle(k);
+      wait_cycles(20);
+      write_time_offset(time_offset_register - 20'(cycles));
+    endtask
+
+    // core_time back far enough that a case placed next lies some 40 ticks
+    // below the fillers
+    task move_below_fillers(longint fillers_oldest);
+      for (int k = 0; k < 4; k++) wait_link_idle(k);
+      wait_cycles(20);
+      write_time_offset(time_offset_register - 20'(ct_now() - fillers_oldest + 130));
+    endtask
+
+    // Fifteen fillers hold the top of sector s's window, so the sector's
+    // singles of the case enter it at depth 15 and below. Each takes part in
+    // a triple, or would if the window lost or repeated it.
+    task deep_sorting(int s, output longint fillers_newest);
+      longint base;
+      longint fillers_oldest;
+      int partner_labels [6];
+      int n;
+      int o;
+      int p;
+      partner_labels = '{1601, 1801, 1901, 2001, 2101, 2301};
+      n = (s + 1) % 4;
+      o = (s + 2) % 4;
+      p = (s + 3) % 4;
+      send_fillers(s, 15, fillers_oldest, fillers_newest);
+      move_below_fillers(fillers_oldest);
+
+      // Sector s, five cycles apart and the oldest last, so that each
+      // enters at the bottom: a prompt at depth 15, two anchors at 16 and 17
+      // whose partner's check counts both, an anchor at 18, a prompt at 19,
+      // an anchor at 20 and a prompt at 21. A prompt between the two anchors
+      // then enters at 17 and moves the anchor at 20 to 21, and the last
+      // anchor enters at 23, which fills the window.
+      void'(case_add(s, CRYSTAL_PROMPT, 15 * 1024 + 300, KIND_PROMPT, -14, 0));
+      void'(case_add(s, CRYSTAL_ANCHOR, 13488, KIND_511, -7, 1600));
+      void'(case_add(s, CRYSTAL_ANCHOR, 13038, KIND_511, -1, 1700));
+      void'(case_add(s, CRYSTAL_ANCHOR, 10540, KIND_511, 6, 1800));
+      void'(case_add(s, CRYSTAL_PROMPT, 8592, KIND_PROMPT, 13, 0));
+      void'(case_add(s, CRYSTAL_ANCHOR, 6644, KIND_511, 20, 2000));
+      void'(case_add(s, CRYSTAL_PROMPT, 4296, KIND_PROMPT, 27, 0));
+      void'(case_add(s, CRYSTAL_PROMPT_FAR, 13268, KIND_PROMPT, 24, 0));
+      void'(case_add(s, CRYSTAL_ANCHOR, 3172, KIND_511, 38, 2300));
+
+      // The prompt at 15 has an earlier 511 keV single in the opposite
+      // sector, so it would anchor a triple if it were ever due. The
+      // prompts at 19 and 21 serve anchors in the next and previous sector.
+      void'(case_add(o, CRYSTAL_PARTNER, 15360, KIND_511, 2, 1500, 30));
+      void'(case_add(o, CRYSTAL_PARTNER, 12988, KIND_511, 2, 1601, 30));
+      void'(case_add(n, CRYSTAL_PROMPT, 13138, KIND_PROMPT, 2, 0, 30));
+      void'(case_add(p, CRYSTAL_PROMPT, 13548, KIND_PROMPT, 2, 0, 30));
+      void'(case_add(o, CRYSTAL_PARTNER, 10340, KIND_511, 2, 1801, 30));
+      void'(case_add(n, CRYSTAL_PROMPT, 10620, KIND_PROMPT, 2, 0, 30));
+      void'(case_add(n, CRYSTAL_ANCHOR, 8492, KIND_511, 2, 1900, 30));
+      void'(case_add(p, CRYSTAL_PARTNER, 8242, KIND_511, 2, 1901, 30));
+      void'(case_add(o, CRYSTAL_PARTNER, 6494, KIND_511, 2, 2001, 30));
+      void'(case_add(p, CRYSTAL_PROMPT, 6554, KIND_PROMPT, 2, 0, 30));
+      void'(case_add(p, CRYSTAL_ANCHOR, 4416, KIND_511, 2, 2100, 30));
+      void'(case_add(n, CRYSTAL_PARTNER, 4116, KIND_511, 2, 2101, 30));
+      void'(case_add(o, CRYSTAL_PARTNER, 3072, KIND_511, 2, 2301, 30));
+      void'(case_add(n, CRYSTAL_PROMPT, 3222, KIND_PROMPT, 2, 0, 30));
+      run_case(1, base);
+      if (fillers_oldest <= base + 16) fail("stimulus: the fillers do not lie above the deep case");
+      settle_case(base, 16);
+
+      expect_case("prompt at depth 15", 1500, 0);
+      expect_case("shared partner, anchor at depth 16", 1600, 1, 1);
+      expect_case("shared partner, anchor at depth 17", 1700, 1, 1);
+      expect_case("anchor entering at depth 18", 1800, 1, 0);
+      expect_case("prompt at depth 19 for the next sector", 1900, 1, 0);
+      expect_case("anchor moved from depth 20 to 21", 2000, 1, 0);
+      expect_case("prompt at depth 21 for the previous sector", 2100, 1, 0);
+      expect_case("anchor entering at depth 23", 2300, 1, 0);
+      foreach (partner_labels[i]) expect_case("partner of a deep anchor", partner_labels[i], 0);
+    endtask
+
+    // Twelve fillers, then two pair candidates of the opposite sector's
+    // anchor at depths 12 and 13, so that its pair count of two needs both.
+    task deep_pair_count(int s, output longint fillers_newest);
+      longint base;
+      longint fillers_oldest;
+      send_fillers(s, 12, fillers_oldest, fillers_newest);
+      move_below_fillers(fillers_oldest);
+      void'(case_add(s, CRYSTAL_PARTNER, 3472, KIND_511, 2, 2401, 30));
+      void'(case_add(s, CRYSTAL_PARTNER, 3022, KIND_511, 2, 2402, 30));
+      void'(case_add((s + 2) % 4, CRYSTAL_ANCHOR, 3572, KIND_511, 2, 2400, 30));
+      void'(case_add((s + 1) % 4, CRYSTAL_PROMPT, 3642, KIND_PROMPT, 2, 0, 30));
+      run_case(1, base);
+      if (fillers_oldest <= base + 16) fail("stimulus: the fillers do not lie above the pair count case");
+      settle_case(base, 4);
+      expect_case("pair candidates at depths 12 and 13", 2400, 1, 1);
+      expect_case("later pair candidate", 2401, 0);
+      expect_case("earlier pair candidate", 2402, 0);
+    endtask
+
+    // Twice twelve fillers, each batch kept young by a move of core_time,
+    // fill the window. Each of eighteen prompts after them finds it full and
+    // pushes out the oldest of the 25 singles.
+    task deep_evictions(int s);
+      longint oldest;
+      longint newest;
+      for (int batch = 0; batch < 3; batch++) begin
+        send_fillers(s, (batch < 2) ? 12 : 18, oldest, newest);
+        if (batch < 2) move_time_back(100);
+      end
+      wait_link_idle(s);
+      wait_cycles(20);
+    endtask
+
+    task run_deep();
+      longint newest;
+      watchdog_cycles = 40000;
+      model = new;
+      choose_settings(600, 200, -2048, 7, -256, 6);
+      bring_up(8, 1, 0, 0);
+
+      deep_sorting(0, newest);
+      wait_until_ct(newest + EXPIRE_AGE + 5);
+      deep_pair_count(1, newest);
+      wait_until_ct(newest + EXPIRE_AGE + 5);
+      deep_evictions(2);
+      check_all_counters("after the deep windows");
+    endtask
+
     task run_registers();
       logic [31:0] data;
       logic [1:0] response;
@@ -2655,6 +2854,9 @@ package cp_bench_pkg;
       if (response !== OKAY || word !== kept)
         fail($sformatf("crystal 77 of sector 3 is 0x%016h after a refused write, expected 0x%016h", word, kept));
 
+      // crystal reads against a clock stop, one cycle apart
+      for (int lead = 6; lead <= 19; lead++) command_before_stop(3, lead);
+
       // a disabled sector's counters answer SLVERR, the others' do not
       write_ok(sector_address(1, SECTOR_CONTROL), 32'd0);
       wait_sector_state(1, 3, 600);
@@ -2750,6 +2952,7 @@ package cp_bench_pkg;
           "histogram": run_histogram();
           "registers": run_registers();
           "limits": run_limits();
+          "deep": run_deep();
           default: fail($sformatf("unknown run %s", test_name));
         endcase
         wait_cycles(20);

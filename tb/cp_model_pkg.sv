@@ -15,6 +15,7 @@ package cp_model_pkg;
   localparam int EMISSION_QUEUE = 8;
   localparam int HIST_WORDS = 4096;
   localparam int FRONT_END_MIN_LATENCY = 8;
+  localparam int FRONT_END_MAX_LATENCY = 14;
 
   // Ticks are kept unwrapped and start at TIME_BASE, so that every model time
   // is positive; TIME_BASE is a multiple of 2^20 ticks and of 2^30 fine units.
@@ -111,6 +112,13 @@ package cp_model_pkg;
     int lateness_min;
     longint first_edge;
     longint last_edge;
+
+    // bench cycles, which run on when core_time moves: arrival, and the
+    // earliest and latest cycle in which the window clears the entry
+    longint arrival_cycle;
+    longint clear_first;
+    longint clear_last;
+    bit evicted;
 
     function longint tick();
       return time_fine >>> 10;
@@ -334,6 +342,18 @@ package cp_model_pkg;
     int budget_notes;
     int ambiguous_singles;
 
+    // core_time less the bench cycle, before any TIME_OFFSET write and after
+    // each; a write takes effect somewhere between its first and last cycle
+    longint offset_initial;
+    longint move_first[$];
+    longint move_last[$];
+    longint move_offset[$];
+
+    // window of each sector, from window_run
+    int evictions[4];
+    int window_unsure[4];
+    int evicted_in_use[4];
+
     // counts the moves of core_time back, which start the release cycles anew
     int generation;
 
@@ -351,6 +371,12 @@ package cp_model_pkg;
       budget_notes = 0;
       ambiguous_singles = 0;
       generation = 0;
+      offset_initial = TIME_BASE;
+      for (int s = 0; s < 4; s++) begin
+        evictions[s] = 0;
+        window_unsure[s] = 0;
+        evicted_in_use[s] = 0;
+      end
       enable_cycle.push_back(0);
       enable_value.push_back(0);
     endfunction
@@ -459,6 +485,49 @@ package cp_model_pkg;
         by_eval.delete();
         generation++;
         for (int s = 0; s < 4; s++) last_eval[s] = 0;
+      end
+    endfunction
+
+    function void time_moved(longint first_cycle, longint last_cycle, longint offset_after);
+      move_first.push_back(first_cycle);
+      move_last.push_back(last_cycle);
+      move_offset.push_back(offset_after);
+    endfunction
+
+    // First bench cycle from start on in which core_time can reach the
+    // target (surely = 0) or surely has reached it (surely = 1).
+    function longint first_reaching(longint start, longint target, bit surely);
+      longint c;
+      c = start;
+      forever begin
+        longint low;
+        longint high;
+        longint held_until;
+        longint reach;
+        longint earlier;
+        low = offset_initial;
+        high = offset_initial;
+        held_until = longint'(1) <<< 60;
+        earlier = offset_initial;
+        foreach (move_first[i]) begin
+          if (move_last[i] < c) begin
+            low = move_offset[i];
+            high = move_offset[i];
+            earlier = move_offset[i];
+          end else if (move_first[i] <= c) begin
+            low = (earlier < move_offset[i]) ? earlier : move_offset[i];
+            high = (earlier < move_offset[i]) ? move_offset[i] : earlier;
+            held_until = move_last[i];
+            break;
+          end else begin
+            held_until = move_first[i] - 1;
+            break;
+          end
+        end
+        reach = target - (surely ? low : high);
+        if (reach < c) reach = c;
+        if (reach <= held_until) return reach;
+        c = held_until + 1;
       end
     endfunction
 
@@ -715,7 +784,9 @@ package cp_model_pkg;
 
     // expected sector counters
     function void sector_counts(int sector, output longint accepted, output longint late, output longint early,
-                                output longint energy, output longint framing_errors);
+                                output longint evicted, output longint energy, output longint framing_errors);
+      window_run(sector);
+      evicted = evictions[sector];
       accepted = 0;
       late = 0;
       early = 0;
@@ -734,36 +805,101 @@ package cp_model_pkg;
       framing_errors = framing[sector].exists(sector_epoch[sector]) ? framing[sector][sector_epoch[sector]] : 0;
     endfunction
 
-    // Largest number of live window entries of a sector at any cycle, from
-    // the earliest insertion (arrival plus the front end's shortest latency)
-    // to the clearing after EXPIRE_AGE, with a cycle in hand each side.
-    function int window_occupancy(int sector);
-      int change[longint];
-      int level;
-      int peak;
+    // The window of one sector in bench cycles. A single enters between the
+    // front end's shortest and longest latency after its arrival, and an
+    // entry is cleared in the first cycle in which core_time - tick exceeds
+    // EXPIRE_AGE. A single that finds WINDOW_DEPTH live entries pushes out
+    // the oldest of them all by key, itself included, and counts an
+    // eviction. Each sector reset empties the window. Counts the evictions
+    // of the current epoch, the insertions that a cycle either way would
+    // decide, and the singles pushed out that a triple could have used.
+    function void window_run(int sector);
+      single_event members[$];
+      single_event live[$];
+      int epoch;
+      evictions[sector] = 0;
+      window_unsure[sector] = 0;
+      evicted_in_use[sector] = 0;
       foreach (singles[i]) begin
-        single_event s;
-        s = singles[i];
-        if (s.sector == sector && s.fate == FATE_ACCEPTED) begin
-          longint enter;
-          longint leave;
-          enter = s.arrival + FRONT_END_MIN_LATENCY - 1;
-          leave = s.tick() + EXPIRE_AGE + 2;
-          if (enter < leave) begin
-            if (!change.exists(enter)) change[enter] = 0;
-            if (!change.exists(leave)) change[leave] = 0;
-            change[enter] += 1;
-            change[leave] -= 1;
-          end
+        if (singles[i].sector == sector && singles[i].fate == FATE_ACCEPTED) begin
+          singles[i].evicted = 0;
+          members.push_back(singles[i]);
         end
       end
-      level = 0;
-      peak = 0;
-      foreach (change[cycle]) begin
-        level += change[cycle];
-        if (level > peak) peak = level;
+      members.sort(m) with (m.arrival_cycle);
+      epoch = -1;
+      foreach (members[m]) begin
+        single_event x;
+        single_event kept[$];
+        single_event pick;
+        longint enter_first;
+        longint enter_last;
+        int sure;
+        int unsure;
+        x = members[m];
+        if (x.epoch != epoch) begin
+          live.delete();
+          epoch = x.epoch;
+        end
+        enter_first = x.arrival_cycle + FRONT_END_MIN_LATENCY;
+        enter_last = x.arrival_cycle + FRONT_END_MAX_LATENCY;
+        x.clear_first = first_reaching(enter_first, x.tick() + EXPIRE_AGE + 1, 0);
+        x.clear_last = first_reaching(enter_first, x.tick() + EXPIRE_AGE + 1, 1);
+
+        // a cycle in hand on either side of the clearing
+        sure = 0;
+        unsure = 0;
+        foreach (live[i]) begin
+          if (live[i].clear_last + 1 < enter_first) continue;
+          kept.push_back(live[i]);
+          if (live[i].clear_first > enter_last + 1) sure++;
+          else unsure++;
+        end
+        live = kept;
+
+        if (sure >= WINDOW_DEPTH) begin
+          pick = x;
+          foreach (live[i]) if (live[i].clear_first > enter_last + 1 && key_less(live[i], pick)) pick = live[i];
+          foreach (live[i]) if (live[i].clear_first <= enter_last + 1 && key_less(live[i], pick)) window_unsure[sector]++;
+          pick.evicted = 1;
+          if (x.epoch == sector_epoch[sector]) evictions[sector]++;
+          if (pick != x) begin
+            kept.delete();
+            foreach (live[i]) if (live[i] != pick) kept.push_back(live[i]);
+            live = kept;
+            live.push_back(x);
+          end
+        end else begin
+          if (sure + unsure >= WINDOW_DEPTH) window_unsure[sector]++;
+          live.push_back(x);
+        end
       end
-      return peak;
+
+      // The model matches without regard to evictions, so a single pushed
+      // out must lie clear of every 511 keV single of its time. Ticks repeat
+      // after core_time moves back, so only singles that arrived within a
+      // few hundred cycles of it count.
+      foreach (members[m]) begin
+        if (members[m].evicted) begin
+          bit near;
+          near = members[m].kind == KIND_511;
+          for (int s = 0; s < 4; s++) begin
+            for (longint t = members[m].tick() - 5; t <= members[m].tick() + 5; t++) begin
+              if (buckets.exists(t * 4 + s)) begin
+                single_event bucket[$];
+                bucket = buckets[t * 4 + s];
+                foreach (bucket[i]) begin
+                  longint apart;
+                  apart = bucket[i].arrival_cycle - members[m].arrival_cycle;
+                  if (bucket[i].kind == KIND_511 && bucket[i].fate == FATE_ACCEPTED && apart < 300 && -apart < 300)
+                    near = 1;
+                end
+              end
+            end
+          end
+          if (near) evicted_in_use[sector]++;
+        end
+      end
     endfunction
 
     // histogram
