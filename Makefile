@@ -169,23 +169,55 @@ route-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
 route: route-$(1)
 endef
 
-# The routed partition's views for the top, one session for each corner
-# because a session with several corners loaded gives the fast view slow
-# clock-to-output times.
+# Views of a routed level, one session for each corner because a session
+# with several corners loaded gives the fast view slow clock-to-output
+# times. The top takes the partition's; the top's own are for hand-off.
+views_dir = $(BUILD)/$(1)/views
+VIEW_INPUTS_sector =
+VIEW_INPUTS_coincidence_processor = $(PARTITION_LEF) $(PARTITION_LIB_$(1))
+
 define view_rules
-$(VIEWS)/$(PARTITION)_$(1).inputs: FORCE $(BUILD)/$(PARTITION)/finish.odb
-	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(PARTITION),views,$(1)) EXTRACTION_RULES=$(EXTRACTION_RULES)' \
-	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(PARTITION)/settings.tcl \
-	  $(call SDC_INPUTS,$(PARTITION)) $(BUILD)/$(PARTITION)/finish.odb
+$(call views_dir,$(1))/$(1)_$(2).inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2))
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),views,$(2)) EXTRACTION_RULES=$(EXTRACTION_RULES)' \
+	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl \
+	  $(call SDC_INPUTS,$(1)) $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2))
 
-$(PARTITION_LIB_$(1)): $(VIEWS)/$(PARTITION)_$(1).inputs
-	@echo "$(PARTITION): $(1) views"
-	@$(call stage_env,$(PARTITION),views,$(1)) CORNER=$(1) PREVIOUS=$(BUILD)/$(PARTITION)/finish.odb \
-	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl \
-	  > $(VIEWS)/$(1).log 2>&1 || { tail -30 $(VIEWS)/$(1).log; exit 1; }
-
-views: $(PARTITION_LIB_$(1))
+$(call views_dir,$(1))/$(1)_$(2).lib: $(call views_dir,$(1))/$(1)_$(2).inputs
+	@echo "$(1): $(2) views"
+	@$(call stage_env,$(1),views,$(2)) CORNER=$(2) PREVIOUS=$(BUILD)/$(1)/finish.odb \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(call views_dir,$(1)) $(PNR_RUN) flow/views.tcl \
+	  > $(call views_dir,$(1))/$(2).log 2>&1 || { tail -30 $(call views_dir,$(1))/$(2).log; exit 1; }
 endef
+
+# Constraints of each mode as written by a session on the routed level
+MODES := func shift
+define sdc_rules
+$(call views_dir,$(1))/$(1)_$(2)_sdc.inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),slow)
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),sdc,slow)' \
+	  scripts/stamp $$@ flow/write_sdc.tcl flow/common.tcl constraints/$(1)_$(2).sdc \
+	  $(call SDC_INPUTS,$(1)) $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),slow)
+
+$(call views_dir,$(1))/$(1)_$(2).sdc: $(call views_dir,$(1))/$(1)_$(2)_sdc.inputs
+	@echo "$(1): $(2) constraints"
+	@$(call stage_env,$(1),sdc,slow) SDC_FILE=constraints/$(1)_$(2).sdc PREVIOUS=$(BUILD)/$(1)/finish.odb \
+	  RESULT_SDC=$$@ $(PNR_RUN) flow/write_sdc.tcl > $(call views_dir,$(1))/$(2)_sdc.log 2>&1 \
+	  || { tail -30 $(call views_dir,$(1))/$(2)_sdc.log; rm -f $$@; exit 1; }
+endef
+$(foreach l,$(LEVELS),$(foreach m,$(MODES),$(eval $(call sdc_rules,$(l),$(m)))))
+
+# Hand-off: for each level its GDS (the top's holds the partitions), final
+# netlist, abstract LEF, a timing model and parasitics for each corner, and
+# the constraints of each mode
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(call views_dir,$(1))/$(1).lef \
+  $(foreach c,$(CORNERS),$(call views_dir,$(1))/$(1)_$(c).lib $(call views_dir,$(1))/$(1)_$(c).spef) \
+  $(foreach m,$(MODES),$(call views_dir,$(1))/$(1)_$(m).sdc)
+
+.PHONY: handoff
+handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l)))
+	@rm -rf $(HANDOFF)
+	@$(foreach l,$(LEVELS),mkdir -p $(HANDOFF)/$(l) && cp $(call handoff_files,$(l)) $(HANDOFF)/$(l)/ &&) true
+	@echo "hand-off views in $(HANDOFF)"
 
 # KLayout's Python for the GDS
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -200,10 +232,13 @@ $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l))))))
 $(foreach l,$(LEVELS),$(foreach s,$(ROUTE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l)) $(ROUTE_INPUTS_$(l)) flow/corners.tcl $(ROUTE_HOOKS),$(call corner_env,$(l))))))
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
-$(foreach c,$(CORNERS),$(eval $(call view_rules,$(c))))
+$(foreach l,$(LEVELS),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(l),$(c)))))
+views: $(foreach c,$(CORNERS),$(PARTITION_LIB_$(c)))
 
-# the LEF comes from the slow corner's session
-$(PARTITION_LEF): $(PARTITION_LIB_slow)
+# the LEF comes from the slow corner's session, the parasitics from each
+$(BUILD)/%.lef: $(BUILD)/%_slow.lib
+	@test -f $@
+$(BUILD)/%.spef: $(BUILD)/%.lib
 	@test -f $@
 
 # the partition's layout for the top's GDS

@@ -110,67 +110,74 @@ if {$corner eq "slow"} {
     error "the abstract of $level states no antenna areas"
   }
 
-  set block [ord::get_db_block]
-  set width [[$block getDieArea] dx]
-  set height [[$block getDieArea] dy]
-  set strip [dbu $abstract_pin_strip]
+  # A level without pin strips (the top) keeps the abstract as written.
+  if {[info exists abstract_pin_strip]} {
+    set block [ord::get_db_block]
+    set width [[$block getDieArea] dx]
+    set height [[$block getDieArea] dy]
+    set strip [dbu $abstract_pin_strip]
 
-  # Cells and the supply grid stay in the core and must leave the strips
-  # clear.
-  set core [$block getCoreArea]
-  if {[$core xMin] < $strip || [$core xMax] > $width - $strip} {
-    error "the core of $level reaches into the pin strips"
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
+    # Cells and the supply grid stay in the core and must leave the strips
+    # clear.
+    set core [$block getCoreArea]
+    if {[$core xMin] < $strip || [$core xMax] > $width - $strip} {
+      error "the core of $level reaches into the pin strips"
     }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {([$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1")
-            && ([$box xMin] < $strip || [$box xMax] > $width - $strip)} {
-          error "[$net getName] has metal in the pin strip at x [microns [$box xMin]] um"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {([$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1")
+              && ([$box xMin] < $strip || [$box xMax] > $width - $strip)} {
+            error "[$net getName] has metal in the pin strip at x [microns [$box xMin]] um"
+          }
         }
       }
     }
-  }
 
-  set blocked {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+    set blocked {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set shapes [strip_shapes $net $strip $width]
+      set ports [$net getBTerms]
+      if {[llength $ports] == 0} {
+        lappend blocked {*}$shapes
+        continue
+      }
+      if {[llength $shapes] == 0} {
+        continue
+      }
+      set name [[lindex $ports 0] getName]
+      set pin [string first "\n  PIN $name\n" $text]
+      set end [string first "\n    END\n  END $name\n" $text $pin]
+      if {$pin < 0 || $end < 0} {
+        error "the abstract of $level has no port geometry for $name"
+      }
+      set text "[string range $text 0 $end][lef_rects $shapes {    }][string range $text [expr {$end + 1}] end]"
     }
-    set shapes [strip_shapes $net $strip $width]
-    set ports [$net getBTerms]
-    if {[llength $ports] == 0} {
-      lappend blocked {*}$shapes
-      continue
-    }
-    if {[llength $shapes] == 0} {
-      continue
-    }
-    set name [[lindex $ports 0] getName]
-    set pin [string first "\n  PIN $name\n" $text]
-    set end [string first "\n    END\n  END $name\n" $text $pin]
-    if {$pin < 0 || $end < 0} {
-      error "the abstract of $level has no port geometry for $name"
-    }
-    set text "[string range $text 0 $end][lef_rects $shapes {    }][string range $text [expr {$end + 1}] end]"
-  }
 
-  set obs [string first "\n  OBS\n" $text]
-  set close [string first "\n  END\nEND $level" $text $obs]
-  if {$obs < 0 || $close < 0} {
-    error "the abstract of $level has no blockage section"
+    set obs [string first "\n  OBS\n" $text]
+    set close [string first "\n  END\nEND $level" $text $obs]
+    if {$obs < 0 || $close < 0} {
+      error "the abstract of $level has no blockage section"
+    }
+    set blockages "    LAYER Metal1 ;\n      RECT  0 0 [microns $width] [microns $height] ;\n"
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      append blockages "    LAYER $layer ;\n      RECT  [microns $strip] 0 [microns [expr {$width - $strip}]] [microns $height] ;\n"
+    }
+    append blockages [lef_rects $blocked {  }]
+    set text "[string range $text 0 [expr {$obs + 6}]]$blockages[string range $text [expr {$close + 1}] end]"
+    set out [open $views_dir/$level.lef w]
+    puts -nonewline $out $text
+    close $out
+    puts "[llength $blocked] shapes of other nets blocked in the pin strips"
+  } else {
+    set out [open $views_dir/$level.lef w]
+    puts -nonewline $out $text
+    close $out
   }
-  set blockages "    LAYER Metal1 ;\n      RECT  0 0 [microns $width] [microns $height] ;\n"
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    append blockages "    LAYER $layer ;\n      RECT  [microns $strip] 0 [microns [expr {$width - $strip}]] [microns $height] ;\n"
-  }
-  append blockages [lef_rects $blocked {  }]
-  set text "[string range $text 0 [expr {$obs + 6}]]$blockages[string range $text [expr {$close + 1}] end]"
-  set out [open $views_dir/$level.lef w]
-  puts -nonewline $out $text
-  close $out
-  puts "[llength $blocked] shapes of other nets blocked in the pin strips"
 }
