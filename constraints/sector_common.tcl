@@ -9,10 +9,12 @@ source /opt/signoff/sdc.tcl
 set on_sclk [at_mean_arrival sclk]
 set on_cclk [at_mean_arrival cclk]
 
-# link, west edge
+# Link, west edge. These count from sclk at the pin, not at the registers:
+# the top passes the link straight through, so the partition itself makes
+# up its sclk insertion on the hold side, in rows beside its link pins.
 set link_inputs [get_ports {link_data* link_valid link_up}]
-set_input_delay {*}$on_sclk -max 4.0 $link_inputs
-set_input_delay {*}$on_sclk -min 0.0 $link_inputs
+set_input_delay -clock sclk -max 4.0 $link_inputs
+set_input_delay -clock sclk -min 0.0 $link_inputs
 
 # Ports towards the top, east edge. The top registers every one of them as
 # well, so 5 ns on each side of the boundary leaves the top's spine half the

@@ -51,9 +51,11 @@ Ports                          Clock      Budget outside the block
 ``scan_*``                     chain's    10 ns each way, shift mode
 =============================  =========  =========================================
 
-Budgets count from the mean clock arrival at the block's port registers, and
-the block's insertion delay targets are 5.1 ns for cclk and aclk and 4.6 ns
-for each sclk.
+Budgets count from the mean clock arrival at the block's port registers,
+except the links', which count from ``sclk<k>`` at its port. Each link runs
+straight into its partition, which makes up its own sclk insertion. The
+block's insertion delay targets are 5.1 ns for cclk and aclk and 4.6 ns for
+each sclk.
 
 Test
 ====

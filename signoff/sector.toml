@@ -37,6 +37,7 @@ load_ff = 20
 [[timing.port]]
 name = ["link_data*", "link_valid", "link_up"]
 input_ns = [0.0, 4.0]
+against = "pin"
 
 [[timing.port]]
 name = ["core_time*", "sector_id*", "next_due_*", "opposite_due_*", "previous_due_*", "partner_time*", "partner_valid", "cfg_request", "cfg_write", "cfg_address*", "cfg_wdata*"]

@@ -9,8 +9,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # A west port that drives a partition pin directly is placed at that pin's
-# height and on its layer, so its wire runs straight in.
+# height and on its layer, so its wire runs straight in. Its net is left
+# as it is by buffering and repair: the partition has its own input buffer,
+# and the nearest rows for a buffer of the top lie east of the partition
+# column, which made the links' wires about 5 mm long (r04).
 set west {}
+set untouched 0
 foreach inst [macros_of $partition_cell] {
   set origin_y [lindex [$inst getLocation] 1]
   foreach iterm [$inst getITerms] {
@@ -30,12 +34,16 @@ foreach inst [macros_of $partition_cell] {
           place_pin -pin_name [$bterm getName] -layer $layer \
             -location [list [microns [expr {[$die xMin] + 1}]] $y] -force_to_die_boundary
           lappend west [$bterm getName]
+          if {[llength [$net getITerms]] == 1} {
+            $net setDoNotTouch 1
+            incr untouched
+          }
         }
       }
     }
   }
 }
-puts "[llength $west] west pins level with their partition pins"
+puts "[llength $west] west pins level with their partition pins, $untouched of their nets left unbuffered"
 
 proc ports_matching {patterns} {
   set names {}

@@ -75,6 +75,21 @@ proc draw_strap {net_name layer_name x1 y1 x2 y2} {
   odb::dbSBox_create $wire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
 }
 
+# The straps over the partitions are supply pins of the top like those of
+# the core grid, so that the chip feeds the partitions from above. Drawn as
+# wires alone, they reached the chip's supply only through the channel
+# straps, and the partitions dropped 20% (VDD) in r05.
+proc add_supply_pin {net_name layer_name x1 y1 x2 y2} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq ""} {
+    error "$net_name has no port for its straps"
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  $pin setPlacementStatus FIRM
+}
+
 set core [[ord::get_db_block] getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
@@ -85,6 +100,7 @@ foreach net {VDD VSS} {
       if {[[$shape getTechLayer] getName] eq "TopMetal1" && [$shape dy] == [[$partition getMaster] getHeight]} {
         set x1 [expr {$partition_left + [microns [$shape xMin]]}]
         draw_strap $net TopMetal1 $x1 $core_bottom [expr {$x1 + $top_strap_width}] $core_top
+        add_supply_pin $net TopMetal1 $x1 $core_bottom [expr {$x1 + $top_strap_width}] $core_top
       }
     }
   }
