@@ -2029,6 +2029,7 @@ package cp_bench_pkg;
       expect_case("prompts one unit outside their window", 522, 0);
 
       case_window_edges();
+      case_pair_bound_depths();
       case_prompt_selection();
       case_energy_and_framing();
       case_window_max();
@@ -2076,6 +2077,38 @@ package cp_bench_pkg;
           for (int s = 0; s < 4; s++)
             expect_case($sformatf("window edges %0d, layout %0d, anchor in sector %0d", variant, layout, s),
                         1000 + 16 * layout + 4 * variant + s, (variant == 0 || variant == 3) ? 1 : 0, 0);
+        end
+      end
+    endtask
+
+    // The partner on the lower bound of the pair window and one unit below
+    // it, at depths 0 to 3 of the opposite sector's window. The bound's ten
+    // fine bits are all zero in the first case and all one in the second, so
+    // that any of them stuck at the other value moves the partner across the
+    // edge. The anchors of the four sectors lie 64 ticks apart, so no single
+    // of a later anchor's case has reached a window when a partner is compared.
+    task case_pair_bound_depths();
+      longint base;
+      model_settings st;
+      st = model.settings;
+      for (int depth = 0; depth < 4; depth++) begin
+        for (int outside = 0; outside < 2; outside++) begin
+          for (int s = 0; s < 4; s++) begin
+            longint bound;
+            int label;
+            bound = 64 * 1024 * s + 2 * 1024 - outside;
+            label = 1100 + 8 * depth + 4 * outside + s;
+            void'(case_add(s, CRYSTAL_ANCHOR, bound + st.pair_window, KIND_511, 4, label));
+            void'(case_add((s + 2) % 4, CRYSTAL_PARTNER, bound - outside, KIND_511, 9, label));
+            void'(case_add((s + 1) % 4, CRYSTAL_PROMPT, bound + st.pair_window + 100, KIND_PROMPT, 14, label));
+            case_fillers((s + 2) % 4, bound + st.pair_window, 0, depth);
+          end
+          run_case(1, base);
+          settle_case(base, 3 * 64 + 4);
+          for (int s = 0; s < 4; s++)
+            expect_case($sformatf("partner %s the pair window at depth %0d, anchor in sector %0d",
+                                  outside ? "one unit below" : "on the edge of", depth, s),
+                        1100 + 8 * depth + 4 * outside + s, outside ? 0 : 1, 0);
         end
       end
     endtask
