@@ -36,9 +36,12 @@ foreach sector {0 1 2 3} {
   set_output_delay {*}$on_sclk -max 4.0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$on_sclk -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$on_cclk -max 4.5 $scan_inputs_cclk
+# The chains of the northern partition run about 2.5 mm to the south edge,
+# so the cclk chains get the 4 ns of the sclk ones and of the partition
+# rather than the 4.5 ns of the functional ports.
+set_input_delay {*}$on_cclk -max 4.0 $scan_inputs_cclk
 set_input_delay {*}$on_cclk -min 0.0 $scan_inputs_cclk
-set_output_delay {*}$on_cclk -max 4.5 $scan_outputs_cclk
+set_output_delay {*}$on_cclk -max 4.0 $scan_outputs_cclk
 set_output_delay {*}$on_cclk -min 0.0 $scan_outputs_cclk
 set_input_delay {*}$on_aclk -max 10.0 [get_ports {scan_in[20]}]
 set_input_delay {*}$on_aclk -min 0.0 [get_ports {scan_in[20]}]

@@ -38,9 +38,9 @@ Pin sides          Partition: ``sclk`` and ``link_*`` west, all other signals ea
                    ``test_mode`` south. The settings' side lists must agree.
 Macro orientation  Each SRAM has at least ``pin_halo`` free in front of its pin edge, which
                    is taken from its LEF and turned by its orientation. At the top the
-                   partitions stand flush with the core's west edge with their link pins
-                   facing west, sector 0 to 3 from north to south, with channels of at most
-                   40 um.
+                   partitions stand ``link_column`` (at most 80 um) from the core's west
+                   edge with their link pins facing west, sector 0 to 3 from north to
+                   south, with channels of at most 40 um.
 Chains             Each chain is traced in the nets from ``scan_in[i]`` through scan inputs
                    and buffers to ``scan_out[i]``. An own chain has one clock (traced back
                    through buffers and clock gates to a port, or to the aclk gate), at most

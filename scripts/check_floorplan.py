@@ -16,6 +16,9 @@ STARTING_UTILIZATION = 0.52
 UTILIZATION_BAND = (0.50, 0.62)
 
 CHANNEL_LIMIT_UM = 40.0
+# The link ports' buffer column holds one VDD and one VSS strap of the
+# 75.6 um grid pitch; wider, it takes logic away from the spine.
+LINK_COLUMN_LIMIT_UM = 80.0
 CHAIN_FLOP_LIMIT = 1000
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -731,7 +734,8 @@ class Level:
         # cells and banks only.
         if self.partitions:
             partition = self.masters[self.partitions[0]]
-            column = (partition.width + self.settings.number("partition_gap")) * self.microns(self.core[3] - self.core[1])
+            column = (self.settings.number("link_column") + partition.width + self.settings.number("partition_gap")) \
+                * self.microns(self.core[3] - self.core[1])
             area -= column
             where += " and the partition column"
         utilization = (cells + macros) / area
@@ -896,6 +900,9 @@ class Level:
     def check_partition_column(self, report):
         sectors = self.sector_of_partitions()
         faults = []
+        link_column = self.settings.number("link_column")
+        if not 0 < link_column <= LINK_COLUMN_LIMIT_UM:
+            faults.append(f"the link column is {link_column:.2f} um (more than 0, at most {LINK_COLUMN_LIMIT_UM:.0f})")
         partition = self.masters[sectors[0]]
         link_pins = [pin for pin in partition.pins if matches(pin, ["sclk", "link_*"])]
         link_edge = edge_of_pins(partition, link_pins)
@@ -904,9 +911,10 @@ class Level:
             if turned(link_edge, component.orient) != "west":
                 faults.append(f"sector {k} ({component.orient}) shows its link pins "
                               f"{turned(link_edge, component.orient)}")
-            if self.boxes[name][0] != self.core[0]:
-                faults.append(f"sector {k} stands {self.microns(self.boxes[name][0] - self.core[0]):.2f} um "
-                              f"off the core's west edge")
+            offset = self.microns(self.boxes[name][0] - self.core[0])
+            if abs(offset - link_column) > 0.001:
+                faults.append(f"sector {k} stands {offset:.2f} um off the core's west edge, "
+                              f"not the link column's {link_column:.2f} um")
         channels = []
         for k in range(3):
             upper, lower = self.boxes[sectors[k]], self.boxes[sectors[k + 1]]
@@ -917,7 +925,7 @@ class Level:
             elif channel > CHANNEL_LIMIT_UM:
                 faults.append(f"the channel below sector {k} is {channel:.2f} um")
         report.line(not faults, "partition column",
-                    "sectors 0 to 3 north to south on the west edge, channels "
+                    f"sectors 0 to 3 north to south behind the {link_column:.2f} um link column, channels "
                     + ", ".join(f"{c:.2f}" for c in channels) + f" um (limit {CHANNEL_LIMIT_UM:.0f})"
                     + (f" ({examples(faults)})" if faults else ""))
 

@@ -39,7 +39,7 @@ if {$east_width < $least_width} {
   set east_width $least_width
 }
 set region_width [expr {$spine_width + $east_width}]
-set width [expr {$partition_width + $partition_gap + $region_width}]
+set width [expr {$link_column + $partition_width + $partition_gap + $region_width}]
 
 lassign $core_margin margin_x margin_y
 set die_width [expr {$width + 2 * $margin_x}]

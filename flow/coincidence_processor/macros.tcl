@@ -1,5 +1,5 @@
-# Top macros: the partitions in a column on the west edge with sector 0 at
-# the north, the histogram banks as two facing pairs in the east corners,
+# Top macros: the partitions in a column along the west edge, behind the
+# link ports' column, with sector 0 at the north, the histogram banks as two facing pairs in the east corners,
 # and a fence for the spine's boundary registers
 source [file join [file dirname [info script]] .. common.tcl]
 open_stage
@@ -30,7 +30,7 @@ set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
 dict for {number inst} $sectors {
   set y [expr {$core_top - ($number + 1) * $partition_height - $number * $channel}]
-  place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list $core_left $y]
+  place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [expr {$core_left + $link_column}] $y]
 }
 
 # Banks flush with the east edge. In each pair the outer bank lies on the
@@ -77,6 +77,14 @@ foreach inst $banks {
   }
 }
 cut_rows -halo_width_x $halo -halo_width_y $pin_halo
+
+# The link column is for the link ports' buffers alone. A soft blockage
+# keeps global placement out of it, and legalization then puts the port
+# buffers there beside their ports. Logic placed in it had to cross the
+# partition column to the spine through the channels.
+set link_column_box [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+  [dbu [expr {$core_left + $link_column}]] [$core yMax]]
+$link_column_box setSoft
 
 # Spine: the registers on the partitions' data pins, traced through any
 # buffers between them, held in a fence next to the partition column.
@@ -148,7 +156,7 @@ proc fence {name type box members} {
   }
 }
 
-set spine_left [expr {$core_left + $partition_width + $partition_gap}]
+set spine_left [expr {$core_left + $link_column + $partition_width + $partition_gap}]
 set spine_right [expr {$spine_left + $spine_width}]
 fence spine EXCLUSIVE [list $spine_left $core_bottom $spine_right $core_top] $spine_registers
 

@@ -9,12 +9,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # A west port that drives a partition pin directly is placed at that pin's
-# height and on its layer, so its wire runs straight in. Its net is left
-# as it is by buffering and repair: the partition has its own input buffer,
-# and the nearest rows for a buffer of the top lie east of the partition
-# column, which made the links' wires about 5 mm long (r04).
+# height and on its layer, so its wire runs straight in, through its buffer
+# in the link column.
 set west {}
-set untouched 0
 foreach inst [macros_of $partition_cell] {
   set origin_y [lindex [$inst getLocation] 1]
   foreach iterm [$inst getITerms] {
@@ -34,16 +31,12 @@ foreach inst [macros_of $partition_cell] {
           place_pin -pin_name [$bterm getName] -layer $layer \
             -location [list [microns [expr {[$die xMin] + 1}]] $y] -force_to_die_boundary
           lappend west [$bterm getName]
-          if {[llength [$net getITerms]] == 1} {
-            $net setDoNotTouch 1
-            incr untouched
-          }
         }
       }
     }
   }
 }
-puts "[llength $west] west pins level with their partition pins, $untouched of their nets left unbuffered"
+puts "[llength $west] west pins level with their partition pins"
 
 proc ports_matching {patterns} {
   set names {}
@@ -61,7 +54,7 @@ set south [ports_matching $south_ports]
 
 # the spine's extent for the north pins, the middle of the east edge
 set partition_width [microns [[[lindex [macros_of $partition_cell] 0] getMaster] getWidth]]
-set spine_left [expr {[microns [$core xMin]] + $partition_width + $partition_gap}]
+set spine_left [expr {[microns [$core xMin]] + $link_column + $partition_width + $partition_gap}]
 set spine_right [expr {$spine_left + $spine_width}]
 set middle [expr {[microns [$die yMax]] / 2}]
 set_io_pin_constraint -pin_names $east \

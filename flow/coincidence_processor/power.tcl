@@ -63,8 +63,8 @@ pdngen
 
 # Links to the partitions. The core grid stops at their edges, so TopMetal1
 # straps are drawn over the whole column right on the partitions' pins, and
-# each channel gets a VDD and a VSS strap on Metal5 that runs on into the
-# spine, on the row edges of its own net.
+# each channel gets a VDD and a VSS strap on Metal5, on the row edges of its
+# own net, from the link column's rows through to the spine.
 # Vias are then added where the links cross the grid.
 proc draw_strap {net_name layer_name x1 y1 x2 y2} {
   set block [ord::get_db_block]
@@ -121,7 +121,7 @@ foreach channel_bottom [lrange $tops 0 end-1] channel_top [lrange $bottoms 1 end
     if {$y + $strap_width / 2 > $channel_top - $row_height} {
       error "the channel at $channel_bottom um is too low for its two straps"
     }
-    draw_strap $net Metal5 $partition_left [expr {$y - $strap_width / 2}] $link_right [expr {$y + $strap_width / 2}]
+    draw_strap $net Metal5 [microns [$core xMin]] [expr {$y - $strap_width / 2}] $link_right [expr {$y + $strap_width / 2}]
   }
 }
 

@@ -8,6 +8,10 @@ set site CoreSite
 # that the channels may take.
 set channel 37.8
 set partition_gap 10.08
+# A column of rows west of the partitions holds the link ports' buffers
+# beside their pins. It is wide enough for a VDD and a VSS strap of the
+# grid's pitch to cross its rows.
+set link_column 57.6
 # The spine carries about 750 wires at its busiest cut on Metal2 and Metal4,
 # which give 4.2 tracks per um together. At half the tracks that is 360 um.
 set spine_width 360.0
@@ -87,8 +91,10 @@ set route_setup_margin 0.3
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
-# detailed route
-set routed_setup_margin 0.2
+# Detailed route, with the partition's margin for the 12% of capacitance
+# that the repair's nominal extraction leaves out (an SRAM read path lost
+# 0.4 ns to it).
+set routed_setup_margin 0.6
 set routed_hold_margin 0.03
 
 # Finish. The extraction rules are nominal, and the corners are read with
