@@ -3,8 +3,10 @@ Coincidence processor: integration notes
 ==========================================
 
 The coincidence processor is delivered as a hard block with its GDS, LEF
-abstract, Liberty timing models per corner and mode, gate netlist, SPEF and
-SDC. This note gives what the chip top must provide around it.
+abstract, Liberty timing models per corner, gate netlist, SPEF per corner
+and SDC per mode (``make handoff`` collects them for the top and for the
+partition, whose netlist the top's instantiates). This note gives what the
+chip top must provide around it.
 
 Clocks
 ======
@@ -70,9 +72,11 @@ Shift runs at 25 MHz.
 Floorplan and power
 ===================
 
-Signals use Metal1 to Metal5. The block's power grid is on Metal5 and
-TopMetal1, and its supply pins are the TopMetal1 straps. TopMetal2 is left
-to the chip, which must connect to every TopMetal1 strap. The static IR-drop
+Signals use Metal1 to Metal5. The block's power grid is on Metal1 (rails)
+and TopMetal1 (straps), with Metal5 over the SRAMs and in the channels, and
+its supply pins are all its TopMetal1 straps, those over the four
+partitions included. TopMetal2 is left to the chip, which must connect to
+every TopMetal1 strap. The static IR-drop
 limit of 2% per rail is shared as 1% in the partitions and 1% in the top, so
 the chip's own grid must add none beyond its own budget at the block's
 TopMetal1 pins.

@@ -520,16 +520,17 @@ about 870 flops each.
 Size
 ====
 
-The first synthesis (run record r01) gives these counts at the slow corner.
+The synthesis of the frozen RTL (commit 313a3ea) gives these counts at the
+slow corner; the first one (run record r01) gave 36,767 and 44,000.
 
 =========================  =========  ===============  ==========  ===========
 Level                      Cells      Without buffers  Registers   Planned
 =========================  =========  ===============  ==========  ===========
-sector (each of four)      36,767     31,447           3,549       15,000
-coincidence_processor      44,000     40,923           9,820       18,000
+sector (each of four)      36,618     31,297           3,549       15,000
+coincidence_processor      43,789     40,651           9,820       18,000
 =========================  =========  ===============  ==========  ===========
 
-The block holds about 191,000 cells where the plan estimated 78,000. The
+The block holds about 190,000 cells where the plan estimated 78,000. The
 window depth cannot come down to meet the estimate, because the window
 budget above needs 22 entries and the accepted range ends at 24. Most of the
 partition is the window: 24 entries of about 930 cells (an insertion
@@ -555,19 +556,22 @@ their channels as tall as the top needs for its banks:
 =====================  ===============  ==================================
 Quantity               Value            From
 =====================  ===============  ==================================
-cells                  500,025 um2      first synthesis
+cells                  497,868 um2      synthesis of commit 313a3ea
 SRAMs                  342,636 um2      one 512x64 and two 256x32
-core                   2342.88 x        (500,025 + 342,636) / 0.52
-                       691.74 um        = 1.62 mm2, width 3.4 x height
-die                    2358.24 x        core plus the grid's margin
-                       706.86 um
+core                   2349.60 x        (497,868 + 342,636) / 0.52
+                       687.96 um        = 1.62 mm2, width 3.4 x height
+die                    2364.96 x        core plus the grid's margin
+                       703.08 um
 =====================  ===============  ==================================
 
-The top's core is 3937.92 x 2940.84 um (die 3958.08 x 2963.52 um, a ratio
-of 1.34). Its height is four partitions and three channels. East of the
-column run a 10 um gap and the spine, 360 um wide, which holds only boundary
-registers and repeaters: the due broadcast, the results, the partner check,
-``core_time`` and the register buses. The east region, 1209.6 um wide, is
+The top's core is 4008.00 x 2925.72 um (die 4028.16 x 2948.40 um, a ratio
+of 1.37). Its height is four partitions and three channels. West of the
+partitions a column of rows 57.6 um wide holds the link ports' buffers,
+each beside its port and its partition's pin, and one VDD and one VSS
+strap. East of the column run a 10 um gap and the spine, 360 um wide, which
+holds only boundary registers and repeaters: the due broadcast, the
+results, the partner check, ``core_time`` and the register buses. The east
+region, 1215.36 um wide, is
 sized for the top's own cells and the four histogram banks at 52%. The banks
 stand as two pairs at the north-east and south-east corners with their bank
 logic between them, the triple path lies in the middle level with the
@@ -576,9 +580,14 @@ middle of the east edge. Control lies below the north-east pair, with the
 AXI pins on the north edge above the spine, ``cclk`` and ``rst_n`` on the
 north edge and the scan pins on the south edge.
 
-Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
-Metal5 straps across every SRAM's Metal4 supply pins, and TopMetal2 is left
-to the chip. The partition's supply pins are its TopMetal1 straps, and the
-top's TopMetal1 straps fall on the same pitch and offset over them. The
-static IR-drop limit of 2% per rail is shared as 1% in the partition and 1%
-in the top.
+Signals use Metal1 to Metal5. The grid has Metal1 rails and TopMetal1
+straps, 2.2 um wide, VDD and VSS each at a 75.6 um pitch. Every rail has a
+via stack at each strap of its net, so no point of a rail is more than
+37.8 um from a feed. Metal5 straps at a 20 um pitch cross every SRAM's
+Metal4 supply pins, and at the top a VDD and a VSS strap on Metal5 run
+along each channel into the spine. TopMetal2 is left to the chip. The
+partition's supply pins are its TopMetal1 straps, and the top's TopMetal1
+straps fall on the same pitch and offset over them. All the top's TopMetal1
+straps, those over the partitions included, are its supply pins, so the
+chip feeds the partitions from above. The static IR-drop limit of 2% per
+rail is shared as 1% in the partition and 1% in the top.

@@ -81,4 +81,63 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - see r03
      - see r03
-
+   * - r04
+     - 055fb34
+     - sector
+     - whole sign-off
+     - +0.170
+     - 0
+     - +0.073
+     - not judged
+     - drc pass
+     - 606,857 (cells)
+   * - r04
+     - 055fb34
+     - coincidence_processor
+     - whole sign-off
+     - slack check passed
+     - 0
+     - slack check passed
+     - not judged
+     - drc, lvs pass; ir fail
+     - see r04
+   * - r05
+     - 2c36cc9
+     - sector
+     - make signoff
+     - +0.056
+     - 0
+     - +0.090
+     - not judged
+     - drc pass
+     - 603,760 (cells)
+   * - r05
+     - 2c36cc9
+     - coincidence_processor
+     - make signoff
+     - min_period -0.092
+     - -0.367
+     - slack check passed
+     - not judged
+     - drc, lvs pass
+     - see r05
+   * - r06
+     - 65e3a4b
+     - sector
+     - make signoff, SIGNOFF PASS
+     - +0.309
+     - 0
+     - +0.090
+     - not judged
+     - drc pass
+     - 603,785 (cells)
+   * - r06
+     - 65e3a4b
+     - coincidence_processor
+     - make signoff, SIGNOFF PASS
+     - +0.637
+     - 0
+     - +0.094
+     - not judged
+     - drc, lvs pass
+     - 1.048 million (cells)
