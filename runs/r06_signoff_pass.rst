@@ -57,6 +57,21 @@ at the fast corner and passes at the slow one. Skew at the slow corner is
 0.252 ns for cclk over 21,526 registers, 0.039 ns for aclk and 0.038 ns for
 each sclk; insertion is 2.91 ns (cclk), 2.70 ns (aclk) and 1.08 ns (sclk).
 
+Release bars
+============
+
+The same layouts were then run with ``signoff run --release``, the
+partition first, twelve jobs each::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sector: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS coincidence_processor: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release the partition's coverage and mutants count the top's bench
+alone, and the main figures are held to ``runs/signoff.csv``. The runs took
+15 and 35 minutes.
+
 .. image:: img/r06_top_routed.png
 
 .. image:: img/r06_sector_routed.png
