@@ -415,13 +415,13 @@ the bank pipeline like an increment.
 Clocks
 ======
 
-============================  ==========  ==================  =====================
-Clock                         func        shift               Domain
-============================  ==========  ==================  =====================
-``sclk0`` to ``sclk3``        9.999 ns    40 ns               front end, FIFO write
-``cclk``                      10 ns       40 ns               core
-``aclk`` (generated)          20 ns       40 ns (equals cclk) AXI, control
-============================  ==========  ==================  =====================
+============================  ==========  ===================  =====================
+Clock                         func        shift                Domain
+============================  ==========  ===================  =====================
+``sclk0`` to ``sclk3``        9.999 ns    40 ns                front end, FIFO write
+``cclk``                      10 ns       40 ns                core
+``aclk`` (generated)          20 ns       40 ns (equals cclk)  AXI, control
+============================  ==========  ===================  =====================
 
 The sclk domains and cclk are asynchronous. aclk is cclk through a clock gate
 that opens every other cycle, so it rises on every second cclk rising edge
