@@ -98,3 +98,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_singles_per_us"
 min = 99.0
+
+# outline at the starting utilization of 52%, from the frozen RTL's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 11900000

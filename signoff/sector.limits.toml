@@ -32,3 +32,8 @@ uncertainty_ns = [0.05, 1.2]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at the starting utilization of 52%, from the frozen RTL's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 1670000
