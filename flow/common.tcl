@@ -231,3 +231,33 @@ proc report_utilization {file} {
   }
   close $out
 }
+
+# A run-time copy of the extraction rules with every capacitance scaled, so
+# that a repair on extracted wires reads a corner's spread as sign-off does.
+# The rows of the capacitance tables hold distance, coupling and fringe
+# capacitance and resistance; the resistance tables are left as they are.
+proc scaled_extraction_rules {rules scale file} {
+  set in [open $rules]
+  set out [open $file w]
+  set table ""
+  set scaled 0
+  foreach line [split [read $in] \n] {
+    if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+      puts $out $line
+      continue
+    }
+    if {$table ne "RESOVER" && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe resistance]
+        && [string is double -strict $distance] && [string is double -strict $resistance]} {
+      puts $out "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+      incr scaled
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$scaled == 0} {
+    error "$rules holds no capacitance table that could be scaled"
+  }
+  return $file
+}

@@ -12,9 +12,12 @@ detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -v
 
 # Extracted wires move hold at the SRAMs' inputs by several tens of ps
 # against the global route's estimate, so setup, hold and the limits are
-# repaired once more on them, and the touched nets routed again.
-repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $::env(EXTRACTION_RULES) \
-  $route_options
+# repaired once more on them, and the touched nets routed again. The
+# extraction is that of the slow corner, with its spread on capacitance as
+# sign-off reads it, because setup is closed there.
+set rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capacitance_scale slow] \
+  $build_dir/extraction_slow.rules]
+repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $rules $route_options
 
 # markers and faults of wiring that the route left
 set violations [router_violations $report_dir/route_detail_drc.rpt]

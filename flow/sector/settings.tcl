@@ -73,10 +73,9 @@ set route_setup_margin 0.3
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
-# Detailed route. Its repair reads the nominal extraction, and the window
-# unit's worst path then lost 0.51 ns to the 12% of capacitance that the
-# finished views add (r05), so setup is held to that margin here.
-set routed_setup_margin 0.6
+# Detailed route. Its repair extracts with the slow corner's capacitance,
+# as sign-off reads it, so only an ordinary margin is kept.
+set routed_setup_margin 0.05
 set routed_hold_margin 0.03
 
 # Finish. The extraction rules are nominal, and the corners are read with
