@@ -119,10 +119,9 @@ reason = "scan flops and chains are added after the floorplan; test_mode only by
 [power]
 workload = "test=workload"
 
-# The extra rules of the kit run on one core and take most of an hour at
-# this size; a release leaves them out above 10,000 cells as well.
+# the kit's extra rules as well as its main deck
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Registers are 32 bits wide and word aligned, so the byte offset within a
 # word is not decoded.

@@ -158,10 +158,9 @@ reason = "scan flops and chains are added after the floorplan; test_mode only by
 [power]
 workload = "test=workload"
 
-# The extra rules of the kit run on one core and take most of an hour at
-# this size; a release leaves them out above 10,000 cells as well.
+# the kit's extra rules as well as its main deck
 [decks]
-extra_rules = false
+extra_rules = true
 
 # The peers' due singles arrive in the full single format and the partner
 # query as a whole time. The window compares only their time, in differences short enough to be exact while
