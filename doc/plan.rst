@@ -440,6 +440,10 @@ whose test enable is ``test_mode``. The instantiated gates are:
 
 Synthesis infers further gates on register enables.
 
+An SRAM is enabled only in a cycle in which it is read or written. The bank
+gate closes once the histogram is disabled and has no increment, drain or
+preset left, so the banks of a disabled histogram get no clock edges.
+
 Resets
 ======
 

@@ -67,6 +67,10 @@ package cp_bench_pkg;
   localparam int REJOIN_REQUIRED_CYCLES = 2000;
   localparam int POLL_SLACK_CYCLES = 24;
 
+  // High while a run holds the block idle. The SRAM use checks of the
+  // four-state runs (sram_use_checker.sv) read it.
+  bit block_idle;
+
   class coincidence_bench;
     virtual cp_bench_if vif;
 
@@ -267,6 +271,16 @@ package cp_bench_pkg;
 
     task wait_cycles(int count);
       repeat (count) @(negedge vif.cclk);
+    endtask
+
+    // No link word, AXI access, drain, preset or increment for the whole
+    // stretch, so every SRAM must stay disabled and the bank clock stopped.
+    task idle_stretch(int cycles);
+      wait_cycles(40);
+      block_idle = 1;
+      wait_cycles(cycles);
+      block_idle = 0;
+      note($sformatf("block idle for %0d cycles", cycles));
     endtask
 
     task wait_until_ct(longint target);
@@ -2468,6 +2482,9 @@ package cp_bench_pkg;
       finish_drain();
       compare_histogram("drain after traffic with the histogram disabled");
       check_all_counters("after the histogram cases");
+
+      // idle with the histogram disabled
+      idle_stretch(200);
     endtask
 
     // Beyond the budgets: three anchors a cycle overflow the emission queue,
