@@ -17,6 +17,10 @@ ROUTE_HOOKS := tools/route_hooks.tcl
 OPENROAD := openroad
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
+# static timing of the hand-off checks
+STA := sta
+STA_RUN = $(STA) -no_splash -exit
+
 # simulation and equivalence
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
