@@ -39,9 +39,9 @@ SRAMS_coincidence_processor := RM_IHPSG13_1P_1024x64_c2_bm_bist
 # the partition's views, which the top takes as a macro
 VIEWS := $(BUILD)/$(PARTITION)/views
 PARTITION_LEF := $(VIEWS)/$(PARTITION).lef
-PARTITION_LIB_slow := $(VIEWS)/$(PARTITION)_slow.lib
-PARTITION_LIB_typ := $(VIEWS)/$(PARTITION)_typ.lib
-PARTITION_LIB_fast := $(VIEWS)/$(PARTITION)_fast.lib
+PARTITION_LIB_slow := $(VIEWS)/$(PARTITION)_func_slow.lib
+PARTITION_LIB_typ := $(VIEWS)/$(PARTITION)_func_typ.lib
+PARTITION_LIB_fast := $(VIEWS)/$(PARTITION)_func_fast.lib
 PARTITION_GDS := $(VIEWS)/$(PARTITION).gds
 
 MACRO_LEFS_sector := $(call sram_lef,$(SRAMS_sector))
@@ -169,33 +169,50 @@ route-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
 route: route-$(1)
 endef
 
-# Views of a routed level, one session for each corner because a session
-# with several corners loaded gives the fast view slow clock-to-output
-# times. The top takes the partition's; the top's own are for hand-off.
+# Views of a routed level, one session for each mode and corner, because a
+# session with several corners loaded gives the fast view slow clock-to-output
+# times. The functional session of a corner extracts the parasitics, which
+# the shift session reads back, and the functional slow session writes the
+# LEF. The top's flow takes the partition's functional models; the top's own
+# views are for hand-off and take the partition's model of their mode.
+MODES := func shift
 views_dir = $(BUILD)/$(1)/views
+model_lib = $(call views_dir,$(1))/$(1)_$(2)_$(3).lib
+VIEW_LIBS_sector = $(call sram_lib,$(SRAMS_sector),$(2))
+VIEW_LIBS_coincidence_processor = $(call sram_lib,$(SRAMS_coincidence_processor),$(2)) $(call model_lib,$(PARTITION),$(1),$(2))
 VIEW_INPUTS_sector =
-VIEW_INPUTS_coincidence_processor = $(PARTITION_LEF) $(PARTITION_LIB_$(1))
+VIEW_INPUTS_coincidence_processor = $(PARTITION_LEF) $(call model_lib,$(PARTITION),$(1),$(2))
+view_parasitics = $(if $(filter shift,$(2)),$(call model_lib,$(1),func,$(3)) $(call views_dir,$(1))/$(1)_$(3).spef)
 
 define view_rules
-$(call views_dir,$(1))/$(1)_$(2).inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2))
-	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),views,$(2)) EXTRACTION_RULES=$(EXTRACTION_RULES)' \
+$(call views_dir,$(1))/$(1)_$(2)_$(3).inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2),$(3)) \
+  $(call view_parasitics,$(1),$(2),$(3))
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),views,$(3)) MACRO_LIBS="$(call VIEW_LIBS_$(1),$(2),$(3))" EXTRACTION_RULES=$(EXTRACTION_RULES)' \
 	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl \
-	  $(call SDC_INPUTS,$(1)) $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2))
+	  $(sort constraints/$(1)_$(2).sdc $(call SDC_INPUTS,$(1))) $(BUILD)/$(1)/finish.odb \
+	  $(call VIEW_INPUTS_$(1),$(2),$(3)) $(call view_parasitics,$(1),$(2),$(3))
 
-$(call views_dir,$(1))/$(1)_$(2).lib: $(call views_dir,$(1))/$(1)_$(2).inputs
-	@echo "$(1): $(2) views"
-	@$(call stage_env,$(1),views,$(2)) CORNER=$(2) PREVIOUS=$(BUILD)/$(1)/finish.odb \
+$(call model_lib,$(1),$(2),$(3)): $(call views_dir,$(1))/$(1)_$(2)_$(3).inputs
+	@echo "$(1): $(2) $(3) views"
+	@$(call stage_env,$(1),views,$(3)) MACRO_LIBS="$(call VIEW_LIBS_$(1),$(2),$(3))" \
+	  SDC_FILE=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) PREVIOUS=$(BUILD)/$(1)/finish.odb \
 	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(call views_dir,$(1)) $(PNR_RUN) flow/views.tcl \
-	  > $(call views_dir,$(1))/$(2).log 2>&1 || { tail -30 $(call views_dir,$(1))/$(2).log; exit 1; }
+	  > $(call views_dir,$(1))/$(2)_$(3).log 2>&1 || { tail -30 $(call views_dir,$(1))/$(2)_$(3).log; exit 1; }
 endef
+$(foreach l,$(LEVELS),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(l),$(m),$(c))))))
+
+# the LEF comes from the functional slow session, the parasitics from the
+# functional session of each corner
+$(BUILD)/%.lef: $(BUILD)/%_func_slow.lib
+	@test -f $@
+$(foreach c,$(CORNERS),$(eval $(BUILD)/%_$(c).spef: $(BUILD)/%_func_$(c).lib ; @test -f $$@))
 
 # Constraints of each mode as written by a session on the routed level
-MODES := func shift
 define sdc_rules
-$(call views_dir,$(1))/$(1)_$(2)_sdc.inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),slow)
+$(call views_dir,$(1))/$(1)_$(2)_sdc.inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),func,slow)
 	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),sdc,slow)' \
 	  scripts/stamp $$@ flow/write_sdc.tcl flow/common.tcl constraints/$(1)_$(2).sdc \
-	  $(call SDC_INPUTS,$(1)) $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),slow)
+	  $(call SDC_INPUTS,$(1)) $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),func,slow)
 
 $(call views_dir,$(1))/$(1)_$(2).sdc: $(call views_dir,$(1))/$(1)_$(2)_sdc.inputs
 	@echo "$(1): $(2) constraints"
@@ -206,18 +223,33 @@ endef
 $(foreach l,$(LEVELS),$(foreach m,$(MODES),$(eval $(call sdc_rules,$(l),$(m)))))
 
 # Hand-off: for each level its GDS (the top's holds the partitions), final
-# netlist, abstract LEF, a timing model and parasitics for each corner, and
-# the constraints of each mode
+# netlist, abstract LEF, a timing model for each mode and corner, the
+# parasitics of each corner and the constraints of each mode. The models are
+# first held to the routed netlists, and the set is read back in a plain
+# timing session before its manifest is written.
 HANDOFF := $(BUILD)/handoff
+MODEL_CHECK := $(BUILD)/model_check
 handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(call views_dir,$(1))/$(1).lef \
-  $(foreach c,$(CORNERS),$(call views_dir,$(1))/$(1)_$(c).lib $(call views_dir,$(1))/$(1)_$(c).spef) \
+  $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(1),$(m),$(c)))) \
+  $(foreach c,$(CORNERS),$(call views_dir,$(1))/$(1)_$(c).spef) \
   $(foreach m,$(MODES),$(call views_dir,$(1))/$(1)_$(m).sdc)
+HANDOFF_LIBS_sector = $(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_sector),slow)
+HANDOFF_LIBS_coincidence_processor = $(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_coincidence_processor),slow) \
+  $(HANDOFF)/$(PARTITION)/$(PARTITION)_func_slow.lib
 
-.PHONY: handoff
-handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l)))
+.PHONY: handoff check-models
+check-models: $(foreach l,$(LEVELS),$(call handoff_files,$(l)))
+	@STA_RUN="$(STA_RUN)" THREADS=$(THREADS) scripts/run_model_check --levels $(BUILD) --build $(MODEL_CHECK)
+
+handoff: check-models
 	@rm -rf $(HANDOFF)
 	@$(foreach l,$(LEVELS),mkdir -p $(HANDOFF)/$(l) && cp $(call handoff_files,$(l)) $(HANDOFF)/$(l)/ &&) true
-	@echo "hand-off views in $(HANDOFF)"
+	@cp $(MODEL_CHECK)/summary.txt $(HANDOFF)/model_check.txt
+	@$(foreach l,$(LEVELS),LIBS="$(HANDOFF_LIBS_$(l))" STA_RUN="$(STA_RUN)" MODES="$(MODES)" CORNERS="$(CORNERS)" \
+	  scripts/handoff_readback $(l) $(HANDOFF) $(BUILD)/handoff_readback &&) true
+	@scripts/handoff_manifest $(HANDOFF) --build $(BUILD) --signoff $(BUILD)/signoff $(LEVELS) > $(BUILD)/handoff_manifest.log \
+	  || { cat $(BUILD)/handoff_manifest.log; exit 1; }
+	@echo "hand-off views and $(HANDOFF)/MANIFEST.txt in $(HANDOFF)"
 
 # KLayout's Python for the GDS
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -232,14 +264,7 @@ $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 $(foreach l,$(LEVELS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l))))))
 $(foreach l,$(LEVELS),$(foreach s,$(ROUTE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l)) $(ROUTE_INPUTS_$(l)) flow/corners.tcl $(ROUTE_HOOKS),$(call corner_env,$(l))))))
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
-$(foreach l,$(LEVELS),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(l),$(c)))))
 views: $(foreach c,$(CORNERS),$(PARTITION_LIB_$(c)))
-
-# the LEF comes from the slow corner's session, the parasitics from each
-$(BUILD)/%.lef: $(BUILD)/%_slow.lib
-	@test -f $@
-$(BUILD)/%.spef: $(BUILD)/%.lib
-	@test -f $@
 
 # the partition's layout for the top's GDS
 $(PARTITION_GDS): $(BUILD)/$(PARTITION)/final/$(PARTITION).gds

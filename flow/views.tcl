@@ -1,12 +1,13 @@
-# Abstract views of the routed partition for the top: the LEF from the slow
-# corner's session and a timing model for each corner
+# Abstract views of a routed level: a timing model for each mode and corner,
+# the parasitics of each corner and the LEF from the functional slow session
 source [file join [file dirname [info script]] common.tcl]
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 
 # The models are written from constraints without driving cells, because a
 # driving cell on the clock port is counted into every arc of the model.
-set sdc_dir $views_dir/sdc_$corner
+set sdc_dir $views_dir/sdc_${mode}_$corner
 file mkdir $sdc_dir
 foreach source [glob [file dirname $::env(SDC_FILE)]/$level*] {
   set in [open $source]
@@ -24,22 +25,26 @@ open_stage $sdc_dir/[file tail $::env(SDC_FILE)]
 
 # The clock trees' latency goes into the model from extracted wires, with
 # the corner's spread on capacitance as in the routed level's own timing.
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+# The functional session of each corner extracts, and the shift session of
+# that corner reads the same file back.
 set file $views_dir/${level}_$corner.spef
-write_spef $file
-if {[dict exists $capacitance_scale $corner]} {
-  set in [open $file]
-  set parasitics [read $in]
-  close $in
-  if {![regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT [dict get $capacitance_scale $corner] PF" parasitics]} {
-    error "$file gives its capacitance in another unit than 1 PF"
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $file
+  if {[dict exists $capacitance_scale $corner]} {
+    set in [open $file]
+    set parasitics [read $in]
+    close $in
+    if {![regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT [dict get $capacitance_scale $corner] PF" parasitics]} {
+      error "$file gives its capacitance in another unit than 1 PF"
+    }
+    set out [open $file w]
+    puts -nonewline $out $parasitics
+    close $out
   }
-  set out [open $file w]
-  puts -nonewline $out $parasitics
-  close $out
 }
 read_spef $file
-write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $views_dir/${level}_${mode}_$corner.lib
 
 # Every layer is blocked over the partition, so the top routes nothing
 # across it, but for a strip along the west and east edges that holds the
@@ -96,7 +101,7 @@ proc lef_rects {shapes indent} {
   return $text
 }
 
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   set in [open $views_dir/$level.lef]
   set text [read $in]
