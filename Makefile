@@ -320,6 +320,15 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call floorplan_check_rules,$(l))))
 .PHONY: $(addprefix check-floorplan-,$(LEVELS))
 
+# Antenna ratios of the routed top, each metal judged on the layers made up
+# to it. The router reads the partitions' pins from their abstract, so nets
+# across a partition's edge are measured here on the GDS.
+.PHONY: check-antennas-$(TOP)
+check-antennas-$(TOP): $(BUILD)/$(TOP)/final/$(TOP).gds
+	@mkdir -p $(BUILD)/$(TOP)/reports
+	$(PYTHON_KLAYOUT) scripts/check_antennas.py --threads $(THREADS) $< \
+	  | tee $(BUILD)/$(TOP)/reports/antenna_ratios.rpt
+
 # Landing check: the partition through global placement, and on to its
 # stitched chains and legal placement, whose DEF the floorplan and early
 # sign-off checks read. Its stages fail on an unconstrained endpoint, a
