@@ -2,81 +2,179 @@
 Coincidence processor: integration notes
 ==========================================
 
-The coincidence processor is delivered as a hard block with its GDS, LEF
-abstract, Liberty timing models per corner, gate netlist, SPEF per corner
-and SDC per mode (``make handoff`` collects them for the top and for the
-partition, whose netlist the top's instantiates). This note gives what the
-chip top must provide around it.
+The coincidence processor is delivered as a hard block of 4,028.16 by
+2,948.40 um that contains four hardened sector partitions. This note gives
+the chip top what the block needs around it and what it guarantees. All
+figures come from the release run @RUN@ (commit @COMMIT@) unless another
+run is named.
+
+Hand-off files
+==============
+
+``make handoff`` builds the set in ``build/handoff/<level>/`` for the top
+(``coincidence_processor``) and for the partition (``sector``), whose
+netlist and models the top's netlist and GDS use. Before it copies
+anything it holds every timing model to its routed netlist (see below),
+and afterwards it reads the constraints and models back in a plain timing
+session. ``build/handoff/MANIFEST.txt`` lists every file with its size and
+SHA-256, the commit, and the sign-off report that judged the GDS.
+
+=================================  ===============================================================
+File                               Use
+=================================  ===============================================================
+``LEVEL.gds``                      layout; the top's holds the partitions and the SRAMs
+``LEVEL.lef``                      abstract: pins, supply pins on TopMetal1, obstructions,
+                                   antenna gate and diffusion areas of every pin
+``LEVEL.v``                        routed netlist, every placed cell included (fillers and
+                                   antenna diodes too; the layout has no tap or decap cells)
+``LEVEL_MODE_CORNER.lib``          timing model, modes ``func`` and ``shift``, corners ``slow``
+                                   (1.08 V, 125 C), ``typ`` (1.2 V, 25 C), ``fast`` (1.32 V, -40 C)
+``LEVEL_CORNER.spef``              extracted parasitics, the corner's wire capacitance applied
+``LEVEL_MODE.sdc``                 the level's constraints of each mode, self-contained
+``model_check.txt``                models against the routed netlists, per interface
+=================================  ===============================================================
+
+The chip uses the ``func`` models in its functional modes and the
+``shift`` models while its scan chains shift. The shift models hold
+``scan_en`` and ``test_mode`` at 1, so they carry setup and hold on every
+``scan_in`` bit and clock-to-output on every ``scan_out`` bit. The
+functional models carry them too, because the scan flops check their scan
+input whatever ``scan_en`` is, so the boundary of the chains is timed in
+both. The functional models also keep ``rst_n``'s recovery and removal,
+which the shift models leave out because ``test_mode`` holds every reset
+off.
+
+The model check times each model in a wrapper and the routed netlist with
+its SPEF under the same constraints, and compares setup, hold and
+clock-to-output of sampled ports of every interface. A model may be
+optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%). @MODELCHECK@
 
 Clocks
 ======
 
-``cclk`` is the scanner's 100 MHz time stamp reference and enters on the north
-edge. The block divides it by two into ``aclk`` with a clock gate near the
-root. The chip's AXI4-Lite master should run on ``cclk`` and use
-``aclk_phase``: the block samples AXI inputs and changes AXI outputs at aclk
-rising edges, which are the cclk rising edges that end a cycle in which
-``aclk_phase`` is low.
+``cclk`` is the scanner's 100 MHz time stamp reference and enters on the
+north edge. The block divides it by two into ``aclk`` with a clock gate
+near the root. The chip's AXI4-Lite master should run on ``cclk`` and use
+``aclk_phase``: the block samples AXI inputs and changes AXI outputs at
+aclk rising edges, which are the cclk rising edges that end a cycle in
+which ``aclk_phase`` is low.
 
-Each ``sclk<k>`` comes from its sector's link receiver and enters on the west
-edge beside its link. The four are asynchronous to ``cclk`` and to each
-other, and each may stop and restart alone. A receiver must drop
-``link<k>_up`` at least 8 sclk cycles before it stops the clock and raise it
-only after 64 stable cycles.
+Each ``sclk<k>`` comes from its sector's link receiver and enters on the
+west edge beside its link. The four are asynchronous to ``cclk`` and to
+each other, and each may stop and restart alone.
 
-Reset
-=====
+Clock insertion from the block's clock pin to its registers, from flat
+timing on sign-off parasitics, for the chip's balancing:
+
+==========  ==========  ==========  ============  ==========
+Clock       slow (ns)   fast (ns)   target (ns)   skew (ns)
+==========  ==========  ==========  ============  ==========
+``cclk``    @INS_CCLK@
+``aclk``    @INS_ACLK@
+``sclk<k>`` @INS_SCLK@
+==========  ==========  ==========  ============  ==========
+
+Skew is at the slow corner across the hierarchy, against a limit of 0.7 ns
+per domain.
+
+Reset and link sequencing
+=========================
 
 ``rst_n`` must be released on a cclk edge together with the scanner's time
-stamp counters, within the input delays of the block's constraints, so that
-``core_time`` starts in a known cycle. ``core_time`` is 0 in the cycle that
-begins at the second cclk edge after the first edge at which ``rst_n`` is
-sampled high. ``rst_n`` is constrained as an input on cclk with 4.5 ns
-outside the block, and its release is timed for recovery and removal at the
-first flop of every reset synchronizer. Singles carry ticks of the same
-epoch. If the chip cannot meet
-this, software sets ``TIME_OFFSET`` to the difference before any link is
-enabled.
+stamp counters, within the input delays of the block's constraints, so
+that ``core_time`` starts in a known cycle. ``core_time`` is 0 in the
+cycle that begins at the second cclk edge after the first edge at which
+``rst_n`` is sampled high. ``rst_n`` is constrained as an input on cclk
+with 4.5 ns outside the block, and its release is timed for recovery and
+removal at the first flop of every reset synchronizer. Singles carry ticks
+of the same epoch. If the chip cannot meet this, software sets
+``TIME_OFFSET`` to the difference before any link is enabled.
 
-Port timing
-===========
+A link receiver must drop ``link<k>_up`` at least 8 sclk cycles before it
+stops ``sclk<k>``, and raise it only after 64 stable cycles of the
+restarted clock. A sector whose link is down holds both sides of its
+partition in reset, and once the link is up again it rejoins within 2,000
+cclk cycles with its FIFO and window empty. After ``rst_n`` every sector
+stays in reset until its link is up and software enables it, so ``rst_n``
+may be released with the links up or down.
 
-=============================  =========  =========================================
-Ports                          Clock      Budget outside the block
-=============================  =========  =========================================
-``link<k>_*``                  sclk<k>    input 4.0 ns
-``triple_*``                   cclk       output 4.5 ns
-``drain_*``                    cclk       4.5 ns each way
-``axi_*``                      aclk       10 ns each way
-``aclk_phase``                 cclk       output 4.5 ns
-``rst_n``                      cclk       input, timed for recovery and removal
-``scan_*``                     chain's    10 ns each way, shift mode
-=============================  =========  =========================================
+Ports
+=====
+
+Every signal pin is on Metal2 to Metal5 at the die's edge. Input budgets
+are the delay outside the block, output budgets the delay the chip needs
+after the block's port.
+
+================================  ======  =============  =========  =================================
+Ports                             Side    Layer          Clock      Budget outside the block
+================================  ======  =============  =========  =================================
+``link<k>_data``, ``_valid``,     west    Metal3         sclk<k>    input 4.0 ns, from sclk<k> at its
+``link<k>_up``                                                      pin
+``sclk<k>``                       west    Metal3         clock
+``triple_data``, ``_valid``       east    Metal3, Metal5 cclk       output 4.5 ns
+``drain_data``, ``_valid``,       east    Metal3, Metal5 cclk       4.5 ns each way
+``drain_ready``
+``axi_*``                         north   Metal2, Metal4 aclk       10 ns each way
+``aclk_phase``                    north   Metal4         cclk       output 4.5 ns
+``cclk``                          north   Metal4         clock
+``rst_n``                         north   Metal2         cclk       input 4.5 ns, recovery and removal
+``scan_in``, ``scan_out``         south   Metal2, Metal4 chain's    10 ns each way in shift mode
+``scan_en``, ``test_mode``        south   Metal2         static     held in each mode
+================================  ======  =============  =========  =================================
 
 Budgets count from the mean clock arrival at the block's port registers,
-except the links', which count from ``sclk<k>`` at its port. Each link runs
-straight into its partition, which makes up its own sclk insertion. The
-block's insertion delay targets are 5.1 ns for cclk and aclk and 4.6 ns for
-each sclk.
+except the links', which count from ``sclk<k>`` at its pin. Each link
+runs from a buffer beside its pin straight into its partition, which
+makes up its own sclk insertion.
 
 Test
 ====
 
-In shift mode ``test_mode`` is 1, holding every reset off and opening every
-clock gate, and ``scan_en`` is 1. Each chain is on one clock and holds at
-most 1,000 flops. The chains of sector k are on ``scan_in[5k+4:5k]`` (the
-first on ``sclk<k>``, the others on ``cclk``), and chains 20 to 31 are the
-top's own (20 on aclk, which equals cclk in shift, and 21 to 31 on cclk).
-Shift runs at 25 MHz.
+In shift mode ``test_mode`` is 1, holding every reset off and opening
+every clock gate, and ``scan_en`` is 1. Shift runs at 25 MHz. Each chain is
+on one clock:
+
+==============================  ============  ==========  ===================
+Chains                          Ports         Clock       Flops per chain
+==============================  ============  ==========  ===================
+sector k, chain 0               ``5k``        sclk<k>     549
+sector k, chains 1 to 4         ``5k+1`` to   cclk        750
+                                ``5k+4``
+top, chain 20                   ``20``        aclk        294
+top, chains 21 to 31            ``21`` to     cclk        866
+                                ``31``
+==============================  ============  ==========  ===================
+
+aclk equals cclk in shift mode. Port numbers are bits of ``scan_in`` and
+``scan_out``.
 
 Floorplan and power
 ===================
 
-Signals use Metal1 to Metal5. The block's power grid is on Metal1 (rails)
-and TopMetal1 (straps), with Metal5 over the SRAMs and in the channels, and
-its supply pins are all its TopMetal1 straps, those over the four
-partitions included. TopMetal2 is left to the chip, which must connect to
-every TopMetal1 strap. The static IR-drop
-limit of 2% per rail is shared as 1% in the partitions and 1% in the top, so
-the chip's own grid must add none beyond its own budget at the block's
+The partitions stand in a column along the west edge, the SRAM banks of
+the histogram east of them. The block routes its signals on Metal1 to
+Metal5 and blocks them inside its outline. Its power grid is on Metal1
+(rails) and TopMetal1 (straps of 2.20 um at a 75.60 um pitch, VDD and VSS
+alternating), with Metal5 over the SRAMs and in the channels. Every
+TopMetal1 strap, those over the partitions included, is a supply pin.
+TopMetal2 is left to the chip, which must join every TopMetal1 strap of
+both nets by TopVia2 from its own TopMetal2 grid. The chip may route
+TopMetal2 anywhere over the block.
+
+The static IR-drop limit of 2% per rail is shared: 1% for the block, of
+which it uses @IR@, and 1% for the chip's grid down to the block's
 TopMetal1 pins.
+
+Power on the testbench's workload, all four links at their peak, from a
+zero-delay simulation at the typical corner (glitches left out): @POWER@
+
+What was not run or not judged
+==============================
+
+- DRC inside the kit's SRAMs: the sign-off command takes them as black
+  boxes and checks only their pins, spacing and shorts against them.
+- The kit's extra DRC rules: @EXTRA@
+- Density rules and metal fill: the block has no fill; the chip's fill
+  must keep out of the block or be checked with it.
+- The four histogram SRAMs and the partitions' SRAMs are timed with the
+  kit's models as given; nothing was measured on silicon.

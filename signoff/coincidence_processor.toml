@@ -119,9 +119,11 @@ reason = "scan flops and chains are added after the floorplan; test_mode only by
 [power]
 workload = "test=workload"
 
-# the kit's extra rules as well as its main deck
+# The kit's extra rules run on one core each and took 55 minutes at the
+# partition and 79 at the top, which more than doubles a whole run, so they
+# are run on their own (run r07); a release leaves them out as well.
 [decks]
-extra_rules = true
+extra_rules = false
 
 # Registers are 32 bits wide and word aligned, so the byte offset within a
 # word is not decoded.
