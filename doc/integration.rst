@@ -5,7 +5,7 @@ Coincidence processor: integration notes
 The coincidence processor is delivered as a hard block of 4,028.16 by
 2,948.40 um that contains four hardened sector partitions. This note gives
 the chip top what the block needs around it and what it guarantees. All
-figures come from the release run @RUN@ (commit @COMMIT@) unless another
+figures come from the release run r08 (commit 837c768) unless another
 run is named.
 
 Hand-off files
@@ -47,7 +47,10 @@ off.
 The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
 clock-to-output of sampled ports of every interface. A model may be
-optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%). @MODELCHECK@
+optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%). In r08 all 3,660 compared arcs of the twelve models
+passed. The largest difference is the top's hold at its AXI inputs, which
+the model states 30 ps above the layout at the slow corner, on the safe
+side; every other interface agrees within 16 ps.
 
 Clocks
 ======
@@ -66,13 +69,13 @@ each other, and each may stop and restart alone.
 Clock insertion from the block's clock pin to its registers, from flat
 timing on sign-off parasitics, for the chip's balancing:
 
-==========  ==========  ==========  ============  ==========
-Clock       slow (ns)   fast (ns)   target (ns)   skew (ns)
-==========  ==========  ==========  ============  ==========
-``cclk``    @INS_CCLK@
-``aclk``    @INS_ACLK@
-``sclk<k>`` @INS_SCLK@
-==========  ==========  ==========  ============  ==========
+============  ==========  ==========  ============  ==========
+Clock         slow (ns)   fast (ns)   target (ns)   skew (ns)
+============  ==========  ==========  ============  ==========
+``cclk``      2.99        1.37        5.1           0.240
+``aclk``      2.89        1.30        5.1           0.034
+``sclk<k>``   1.08        0.47        4.6           0.038
+============  ==========  ==========  ============  ==========
 
 Skew is at the slow corner across the hierarchy, against a limit of 0.7 ns
 per domain.
@@ -105,22 +108,23 @@ Every signal pin is on Metal2 to Metal5 at the die's edge. Input budgets
 are the delay outside the block, output budgets the delay the chip needs
 after the block's port.
 
-================================  ======  =============  =========  =================================
-Ports                             Side    Layer          Clock      Budget outside the block
-================================  ======  =============  =========  =================================
-``link<k>_data``, ``_valid``,     west    Metal3         sclk<k>    input 4.0 ns, from sclk<k> at its
-``link<k>_up``                                                      pin
-``sclk<k>``                       west    Metal3         clock
-``triple_data``, ``_valid``       east    Metal3, Metal5 cclk       output 4.5 ns
-``drain_data``, ``_valid``,       east    Metal3, Metal5 cclk       4.5 ns each way
+==================================  ======  ===============  =========  ==================================
+Ports                               Side    Layer            Clock      Budget outside the block
+==================================  ======  ===============  =========  ==================================
+``link<k>_data``, ``_valid``,       west    Metal3           sclk<k>    input 4.0 ns, from sclk<k> at its
+``link<k>_up``                                                          pin
+``sclk<k>``                         west    Metal3           clock
+``triple_data``, ``_valid``         east    Metal3, Metal5   cclk       output 4.5 ns
+``drain_data``, ``_valid``,         east    Metal3, Metal5   cclk       4.5 ns each way
 ``drain_ready``
-``axi_*``                         north   Metal2, Metal4 aclk       10 ns each way
-``aclk_phase``                    north   Metal4         cclk       output 4.5 ns
-``cclk``                          north   Metal4         clock
-``rst_n``                         north   Metal2         cclk       input 4.5 ns, recovery and removal
-``scan_in``, ``scan_out``         south   Metal2, Metal4 chain's    10 ns each way in shift mode
-``scan_en``, ``test_mode``        south   Metal2         static     held in each mode
-================================  ======  =============  =========  =================================
+``axi_*``                           north   Metal2, Metal4   aclk       10 ns each way
+``aclk_phase``                      north   Metal4           cclk       output 4.5 ns
+``cclk``                            north   Metal4           clock
+``rst_n``                           north   Metal2           cclk       input 4.5 ns, recovery and
+                                                                        removal
+``scan_in``, ``scan_out``           south   Metal2, Metal4   chain's    10 ns each way in shift mode
+``scan_en``, ``test_mode``          south   Metal2           static     held in each mode
+==================================  ======  ===============  =========  ==================================
 
 Budgets count from the mean clock arrival at the block's port registers,
 except the links', which count from ``sclk<k>`` at its pin. Each link
@@ -161,19 +165,23 @@ TopMetal2 is left to the chip, which must join every TopMetal1 strap of
 both nets by TopVia2 from its own TopMetal2 grid. The chip may route
 TopMetal2 anywhere over the block.
 
-The static IR-drop limit of 2% per rail is shared: 1% for the block, of
-which it uses @IR@, and 1% for the chip's grid down to the block's
-TopMetal1 pins.
+The static IR-drop limit of 2% per rail is shared: 1% for the block and 1%
+for the chip's grid down to the block's TopMetal1 pins. Within the block
+the drops of its two levels add. The top drops at most 0.075% on VDD and
+0.087% on VSS from its pins, and a partition 0.054% and 0.058% from its
+own, so the block uses at most 0.145% of its 1%.
 
 Power on the testbench's workload, all four links at their peak, from a
-zero-delay simulation at the typical corner (glitches left out): @POWER@
+zero-delay simulation at the typical corner (glitches left out): 157.2 mW for the block, of which 23.7 mW in each partition.
 
 What was not run or not judged
 ==============================
 
 - DRC inside the kit's SRAMs: the sign-off command takes them as black
   boxes and checks only their pins, spacing and shorts against them.
-- The kit's extra DRC rules: @EXTRA@
+- The kit's extra DRC rules: left out of ``make signoff`` for their run time. They passed
+  in whole sign-off runs of both levels in r07, on layouts identical to the
+  release's.
 - Density rules and metal fill: the block has no fill; the chip's fill
   must keep out of the block or be checked with it.
 - The four histogram SRAMs and the partitions' SRAMs are timed with the

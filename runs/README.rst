@@ -141,3 +141,43 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.048 million (cells)
+   * - r07
+     - e3d62aa
+     - sector
+     - whole sign-off with the extra DRC rules, SIGNOFF PASS
+     - +0.291
+     - 0
+     - +0.090
+     - not judged
+     - drc pass, extra rules included
+     - 603,909 (cells)
+   * - r07
+     - efa19a4
+     - coincidence_processor
+     - whole sign-off with the extra DRC rules; record failed on r06's figures
+     - +0.595
+     - 0
+     - +0.099
+     - not judged
+     - drc, lvs pass, extra rules included
+     - 1.040 million (cells)
+   * - r08
+     - 837c768
+     - sector
+     - make signoff from a clean build, SIGNOFF PASS, release bars
+     - +0.291
+     - 0
+     - +0.090
+     - not judged
+     - drc, lvs pass
+     - 603,909 (cells)
+   * - r08
+     - 837c768
+     - coincidence_processor
+     - make signoff from a clean build, SIGNOFF PASS, release bars
+     - +0.595
+     - 0
+     - +0.099
+     - not judged
+     - drc, lvs pass
+     - 1.040 million (cells)

@@ -1,22 +1,22 @@
 name,figure,value
 coincidence_processor,bench_cycles,25724
 coincidence_processor,bench_singles_per_us,99.71
-coincidence_processor,cell_area_um2,1.04801e+06
+coincidence_processor,cell_area_um2,1.03976e+06
 coincidence_processor,core_area_um2,1.17263e+07
 coincidence_processor,die_area_um2,1.18766e+07
 coincidence_processor,excepted_endpoints,16
 coincidence_processor,exceptions,6
-coincidence_processor,hold_slack_ns,0.093837
+coincidence_processor,hold_slack_ns,0.098803
 coincidence_processor,max_delays_ns,8
 coincidence_processor,period_ns,10
-coincidence_processor,power_mw,157.532
-coincidence_processor,setup_slack_ns,0.637145
+coincidence_processor,power_mw,157.209
+coincidence_processor,setup_slack_ns,0.595036
 coincidence_processor,synth_cells,43785
 coincidence_processor,timed_endpoints,51472
-coincidence_processor,wire_length_um,6.68227e+06
+coincidence_processor,wire_length_um,6.8538e+06
 sector,bench_cycles,25724
 sector,bench_singles_per_us,99.71
-sector,cell_area_um2,603785
+sector,cell_area_um2,603909
 sector,core_area_um2,1.61643e+06
 sector,die_area_um2,1.66276e+06
 sector,excepted_endpoints,1630
@@ -24,8 +24,8 @@ sector,exceptions,8
 sector,hold_slack_ns,0.089623
 sector,max_delays_ns,8
 sector,period_ns,10
-sector,power_mw,23.7047
-sector,setup_slack_ns,0.308683
+sector,power_mw,23.7116
+sector,setup_slack_ns,0.290564
 sector,synth_cells,36618
 sector,timed_endpoints,18980
-sector,wire_length_um,3.42449e+06
+sector,wire_length_um,3.42438e+06
