@@ -24,7 +24,7 @@ File                               Use
 =================================  ===============================================================
 ``LEVEL.gds``                      layout; the top's holds the partitions and the SRAMs
 ``LEVEL.lef``                      abstract: pins, supply pins on TopMetal1, obstructions,
-                                   antenna gate and diffusion areas of every pin
+                                   antenna gate and diffusion areas of every connected pin
 ``LEVEL.v``                        routed netlist, every placed cell included (fillers and
                                    antenna diodes too; the layout has no tap or decap cells)
 ``LEVEL_MODE_CORNER.lib``          timing model, modes ``func`` and ``shift``, corners ``slow``
@@ -47,10 +47,11 @@ off.
 The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
 clock-to-output of sampled ports of every interface. A model may be
-optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%). In r08 all 3,660 compared arcs of the twelve models
-passed. The largest difference is the top's hold at its AXI inputs, which
-the model states 30 ps above the layout at the slow corner, on the safe
-side; every other interface agrees within 16 ps.
+optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%). In r08
+all 3,660 compared arcs of the twelve models passed. The largest
+difference is the top's hold at its AXI inputs, which the model states
+30 ps above the layout at the slow corner, on the safe side. Every other
+interface agrees within 16 ps.
 
 Clocks
 ======

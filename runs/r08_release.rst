@@ -157,6 +157,13 @@ The numbers are the sign-off command's mutant numbers. The SRAM use check
 of ``make signoff`` catches the first four in the four-state simulator
 (``runs/checks.rst``).
 
+Continuous integration
+======================
+
+A fresh clone of the release commit a60bf49 (tag ``v1.0``) ran ``.ci/run``
+with an empty HOME: 8 passed, 0 failed, in 864 s, with coverage at both
+levels among the sign-off groups.
+
 What was not run
 ================
 
