@@ -349,3 +349,24 @@ versions:
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Release 1.1 is an ECO on the released top. Its RTL and bench changes are a
+# patch that is applied to a copy of rtl/ and tb/, so that rtl/ still builds
+# the release 1.0 database.
+ECO := eco1
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCH := eco/$(ECO).patch
+
+$(ECO_BUILD)/src.inputs: FORCE
+	@scripts/stamp $@ $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst))
+
+$(ECO_SOURCES)/applied: $(ECO_BUILD)/src.inputs
+	@echo "$(ECO): sources"
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb $(ECO_SOURCES)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_PATCH)
+	@touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
