@@ -370,3 +370,138 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/src.inputs
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/applied
+
+# synthesis of the patched RTL, with the same script and settings
+ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
+ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+
+$(ECO_BUILD)/synth.inputs: FORCE $(ECO_SOURCES)/applied
+	@STAMP_TEXT="$(SYNTH_RUN) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(BLACKBOXES_$(TOP))" \
+	  scripts/stamp $@ $(SYNTH_SCRIPT) tools/tools.mk $(ECO_RTL) $(call SDC_INPUTS,$(TOP))
+
+$(ECO_SYNTH): $(ECO_BUILD)/synth.inputs
+	@mkdir -p $(@D)
+	@echo "$(ECO): synthesis of the patched RTL"
+	@SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@ THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) \
+	  STDCELL_SLOW_LIB=$(STDCELL_LIB_slow) MACRO_SLOW_LIBS="$(call sram_lib,$(SRAMS_$(TOP)),slow)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_RTL="$(ECO_RTL)" \
+	  SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_SDC=$(SDC_$(TOP)) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@scripts/cell_counts $@ $(STDCELL_LEF) $(call sram_lef,$(SRAMS_$(TOP))) > $(@D)/cell_counts.rpt
+
+# Registers whose next state the patch changes, by an equivalence run of the
+# released and the patched synthesized netlists, with each new register a
+# free input of both. The run is expected to find differences.
+ECO_CONES = python3 scripts/eco_cones.py --liberty $(STDCELL_LIB_slow) --top $(TOP) \
+  --partition rtl/$(PARTITION).sv --partition-module $(PARTITION)
+ECO_COMPARE := $(ECO_BUILD)/compare
+
+$(ECO_COMPARE)/report.json: $(ECO_SYNTH) $(BUILD)/$(TOP)/synth/$(TOP).v scripts/eco_cones.py tools/eco_compare.sh
+	@echo "$(ECO): registers that the patch changes"
+	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)
+	@$(ECO_CONES) cut --old $(BUILD)/$(TOP)/synth/$(TOP).v --new $(ECO_SYNTH) \
+	  --old-out $(ECO_COMPARE)/released.v --new-out $(ECO_COMPARE)/patched.v > $(ECO_COMPARE)/free_inputs.txt
+	@LEVEL=$(TOP) WORK_DIR=$(ECO_COMPARE)/run GOLDEN=$(ECO_COMPARE)/released.v CANDIDATE=$(ECO_COMPARE)/patched.v \
+	  RTL="$(RTL_FILES)" LIBS="$(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_$(TOP)),slow)" \
+	  BLACKBOXES="$(BLACKBOXES_$(TOP))" CLOCKS="$(EQUIV_CLOCKS_$(TOP))" THREADS=$(THREADS) \
+	  REPORT=$@ tools/eco_compare.sh
+
+# the cones of those registers, as a patch on the routed top's netlist
+$(ECO_BUILD)/patch.tsv: $(ECO_COMPARE)/report.json $(BUILD)/$(TOP)/final/$(TOP).def
+	@echo "$(ECO): patch"
+	@$(ECO_CONES) patch --routed $(BUILD)/$(TOP)/final/$(TOP).v --new $(ECO_SYNTH) \
+	  --differences $< --prefix $(ECO) --patch $@ --report $(ECO_BUILD)/patch.rpt > /dev/null
+
+# The ECO stage on the routed top, then the finish stage on its database.
+ECO_STAGE_ENV = $(call stage_env,$(TOP),eco,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) \
+  ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_PREFIX=$(ECO)
+$(ECO_BUILD)/eco.inputs: FORCE $(ECO_BUILD)/patch.tsv $(BUILD)/$(TOP)/finish.odb
+	@STAMP_TEXT='$(PNR_RUN) $(ECO_STAGE_ENV)' scripts/stamp $@ flow/eco.tcl flow/common.tcl flow/corners.tcl \
+	  flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/patch.tsv $(BUILD)/$(TOP)/finish.odb \
+	  $(LEVEL_INPUTS_$(TOP)) $(ROUTE_INPUTS_$(TOP))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
+	@echo "$(ECO): ECO stage on the routed top"
+	@$(ECO_STAGE_ENV) PREVIOUS=$(BUILD)/$(TOP)/finish.odb RESULT=$@ \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+
+ECO_FINISH_ENV = $(call stage_env,$(TOP),finish,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD)
+$(ECO_BUILD)/finish.inputs: FORCE $(ECO_BUILD)/eco.odb
+	@STAMP_TEXT='$(PNR_RUN) $(ECO_FINISH_ENV)' scripts/stamp $@ flow/finish.tcl flow/common.tcl flow/corners.tcl \
+	  flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/eco.odb
+
+$(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.inputs
+	@echo "$(ECO): finish"
+	@$(ECO_FINISH_ENV) PREVIOUS=$(ECO_BUILD)/eco.odb RESULT=$@ \
+	  $(PNR_RUN) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -30 $(ECO_BUILD)/finish.log; exit 1; }
+
+$(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/finish.odb
+	@test -f $@
+
+.PHONY: eco
+eco: $(ECO_BUILD)/final/$(TOP).def
+
+# GDS and pictures of the ECO'd top, the second one around the new cells
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).def scripts/merge_gds.py $(MACRO_GDS_$(TOP))
+	@echo "$(ECO): GDS"
+	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $< \
+	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(TOP)) \
+	  --gds $(STDCELL_GDS) $(MACRO_GDS_$(TOP)) --map $(LAYER_MAP) --output $@ \
+	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; rm -f $@; exit 1; }
+
+$(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/patch.tsv scripts/eco_picture.tcl
+	@echo "$(ECO): pictures"
+	@DEF_FILE=$< TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
+	  ECO_PATCH=$(ECO_BUILD)/patch.tsv PICTURE=$@ DETAIL_PICTURE=$(ECO_BUILD)/final/$(TOP)_cells.png \
+	  $(OPENROAD_RUN) scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+# Views of the ECO'd top, one session for each mode and corner as for the
+# released levels
+ECO_VIEWS := $(ECO_BUILD)/views
+eco_model_lib = $(ECO_VIEWS)/$(TOP)_$(1)_$(2).lib
+eco_view_parasitics = $(if $(filter shift,$(1)),$(call eco_model_lib,func,$(2)) $(ECO_VIEWS)/$(TOP)_$(2).spef)
+
+define eco_view_rules
+$(ECO_VIEWS)/$(TOP)_$(1)_$(2).inputs: FORCE $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),$(1),$(2)) \
+  $(call eco_view_parasitics,$(1),$(2))
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(TOP),views,$(2)) MACRO_LIBS="$(call VIEW_LIBS_$(TOP),$(1),$(2))" EXTRACTION_RULES=$(EXTRACTION_RULES)' \
+	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(TOP)/settings.tcl \
+	  $(sort constraints/$(TOP)_$(1).sdc $(call SDC_INPUTS,$(TOP))) $(ECO_BUILD)/finish.odb \
+	  $(call VIEW_INPUTS_$(TOP),$(1),$(2)) $(call eco_view_parasitics,$(1),$(2))
+
+$(call eco_model_lib,$(1),$(2)): $(ECO_VIEWS)/$(TOP)_$(1)_$(2).inputs
+	@echo "$(ECO): $(1) $(2) views"
+	@mkdir -p $(ECO_VIEWS)
+	@$(call stage_env,$(TOP),views,$(2)) BUILD_DIR=$(ECO_BUILD) MACRO_LIBS="$(call VIEW_LIBS_$(TOP),$(1),$(2))" \
+	  SDC_FILE=constraints/$(TOP)_$(1).sdc MODE=$(1) CORNER=$(2) PREVIOUS=$(ECO_BUILD)/finish.odb \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(ECO_VIEWS) $(PNR_RUN) flow/views.tcl \
+	  > $(ECO_VIEWS)/$(1)_$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call eco_view_rules,$(m),$(c)))))
+$(ECO_VIEWS)/$(TOP).lef: $(call eco_model_lib,func,slow)
+	@test -f $@
+
+define eco_sdc_rules
+$(ECO_VIEWS)/$(TOP)_$(1)_sdc.inputs: FORCE $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),func,slow)
+	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(TOP),sdc,slow)' \
+	  scripts/stamp $$@ flow/write_sdc.tcl flow/common.tcl constraints/$(TOP)_$(1).sdc \
+	  $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),func,slow)
+
+$(ECO_VIEWS)/$(TOP)_$(1).sdc: $(ECO_VIEWS)/$(TOP)_$(1)_sdc.inputs
+	@echo "$(ECO): $(1) constraints"
+	@$(call stage_env,$(TOP),sdc,slow) BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/$(TOP)_$(1).sdc \
+	  PREVIOUS=$(ECO_BUILD)/finish.odb RESULT_SDC=$$@ $(PNR_RUN) flow/write_sdc.tcl \
+	  > $(ECO_VIEWS)/$(1)_sdc.log 2>&1 || { tail -30 $(ECO_VIEWS)/$(1)_sdc.log; rm -f $$@; exit 1; }
+endef
+$(foreach m,$(MODES),$(eval $(call eco_sdc_rules,$(m))))
+
+ECO_HANDOFF_FILES := $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).v $(ECO_VIEWS)/$(TOP).lef \
+  $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call eco_model_lib,$(m),$(c)))) \
+  $(foreach c,$(CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).spef) \
+  $(foreach m,$(MODES),$(ECO_VIEWS)/$(TOP)_$(m).sdc)
+$(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/finish.odb
+	@test -f $@
+
+eco: $(ECO_HANDOFF_FILES) $(ECO_BUILD)/final/$(TOP).png

@@ -131,3 +131,12 @@ extra_rules = false
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "word-aligned 32-bit registers; the byte offset bits are ignored"
+
+# The ECO starts from the released top's routed layout and keeps its ports,
+# pins, outline and placement, and the clock tree but for the new register
+# on one of its leaves.
+[frozen]
+start = "build/coincidence_processor/final/coincidence_processor.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_control_registers.hist_skip_multiple$_DFFE_PP0P_"]
+reason = "the new CONTROL bit is a new scan flop on an aclk leaf of the tree"
