@@ -415,11 +415,11 @@ $(ECO_BUILD)/patch.tsv: $(ECO_COMPARE)/report.json $(BUILD)/$(TOP)/final/$(TOP).
 
 # The ECO stage on the routed top, then the finish stage on its database.
 ECO_STAGE_ENV = $(call stage_env,$(TOP),eco,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) \
-  ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_PREFIX=$(ECO)
+  ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_PREFIX=$(ECO) ECO_SCAN_REPORT=$(BUILD)/$(TOP)/reports/scan_chains.rpt
 $(ECO_BUILD)/eco.inputs: FORCE $(ECO_BUILD)/patch.tsv $(BUILD)/$(TOP)/finish.odb
 	@STAMP_TEXT='$(PNR_RUN) $(ECO_STAGE_ENV)' scripts/stamp $@ flow/eco.tcl flow/common.tcl flow/corners.tcl \
 	  flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/patch.tsv $(BUILD)/$(TOP)/finish.odb \
-	  $(LEVEL_INPUTS_$(TOP)) $(ROUTE_INPUTS_$(TOP))
+	  $(BUILD)/$(TOP)/reports/scan_chains.rpt $(LEVEL_INPUTS_$(TOP)) $(ROUTE_INPUTS_$(TOP))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
 	@echo "$(ECO): ECO stage on the routed top"

@@ -281,8 +281,172 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
+# Antennas of the changed nets, held a margin below the kit's ratios as in
+# the global route's repair. A net over that margin gets a diode beside the
+# pin that reads the highest share of its limit, and the route is repeated.
+proc antenna_share {net} {
+  set file $::report_dir/eco_antenna_net.rpt
+  check_antennas -verbose -net [$net getName] -report_file $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set worst 0.0
+  set worst_pin ""
+  set pin ""
+  set value ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {area ratio:\s+([-\d.]+)} $line -> value]} {
+      continue
+    }
+    if {[regexp {Required ratio:\s+([-\d.]+)} $line -> required] && $value ne ""} {
+      if {$required > 0 && $value / $required > $worst} {
+        set worst [expr {$value / $required}]
+        set worst_pin $pin
+      }
+      set value ""
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+set diodes {}
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach net $touched {
+    lassign [antenna_share $net] share pin
+    if {$share > 1.0 - $antenna_margin / 100.0} {
+      lappend over $net $pin $share
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach {net pin share} $over {
+    set reader [$block findInst [file dirname $pin]]
+    set diode [odb::dbInst_create $block [master_of $antenna_cell] ${prefix}_antenna_[llength $diodes]]
+    lappend diodes $diode
+    lappend new_insts $diode
+    [$diode findITerm A] connect $net
+    set box [$reader getBBox]
+    lassign [nearest_row_point [$box xMax] [$box yMin]] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts $log [format "diode [$diode getName] on [$net getName] beside $pin, at %.0f%% of the antenna limit" \
+      [expr {100 * $share}]]
+  }
+  set round_held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      lappend round_held $inst
+    }
+  }
+  foreach inst $round_held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $round_held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+}
+set highest 0.0
+foreach net $touched {
+  lassign [antenna_share $net] share pin
+  if {$share > 1.0 - $antenna_margin / 100.0} {
+    error "[$net getName] is still at [format %.0f [expr {100 * $share}]]% of the antenna limit at $pin"
+  }
+  if {$share > $highest} {
+    set highest $share
+    set highest_net "[$net getName] at $pin"
+  }
+}
+puts $log [format "highest antenna share of a changed net: %.1f%% (%s)" [expr {100 * $highest}] $highest_net]
+
+# Chain lengths for the scan shift check: each new register's chain is
+# followed from its output to its scan_out port, through buffers and
+# lockup latches, and counts one flop more than in the start's report.
+proc next_on_chain {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set following {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list flop $inst]
+        }
+        set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        set master [[$inst getMaster] getName]
+        if {[llength $outputs] == 1 && ([llength $inputs] == 1 || [string match sg13g2_dllrq* $master])} {
+          lappend following [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set nets $following
+  }
+  return {}
+}
+set chain_lengths {}
+set in [open $::env(ECO_SCAN_REPORT)]
+set scan_report [split [string trim [read $in]] \n]
+close $in
+foreach line [lrange $scan_report 1 end] {
+  dict set chain_lengths [lindex $line 0] [lindex $line 2]
+}
+foreach line $patch_lines {
+  if {[lindex $line 0] ne "register"} {
+    continue
+  }
+  set net [[[$block findInst [lindex $line 1]] findITerm Q] getNet]
+  set port ""
+  for {set hop 0} {$hop < 5000} {incr hop} {
+    lassign [next_on_chain $net] kind object
+    if {$kind eq "port"} {
+      set port $object
+      break
+    }
+    if {$kind ne "flop"} {
+      error "the chain of [lindex $line 1] ends at [$net getName] before a scan output"
+    }
+    set net [[$object findITerm Q] getNet]
+  }
+  if {![regexp {^scan_out\[(\d+)\]$} $port -> chain] || ![dict exists $chain_lengths $chain]} {
+    error "the chain of [lindex $line 1] ends at $port, which the start's report does not list"
+  }
+  dict incr chain_lengths $chain
+  puts $log "register [lindex $line 1] on chain $chain, now [dict get $chain_lengths $chain] flops"
+}
+set out [open $report_dir/scan_chains.rpt w]
+puts $out [lindex $scan_report 0]
+foreach line [lrange $scan_report 1 end] {
+  regexp {^(\S+\s+\S+)(\s+)(\d+)(.*)$} $line -> head space count tail
+  set count [dict get $chain_lengths [lindex $line 0]]
+  puts $out "$head[format %*d [expr {[string length $space] + [string length $count]}] $count]$tail"
+}
+close $out
+
 # figures of the patch
-puts $log "cells added    [llength $new_insts]"
+puts $log "cells added    [llength $new_insts], [llength $diodes] of them diodes"
 puts $log "cells removed  [llength $removed]"
 puts $log "nets touched   [llength $touched]"
 foreach net $touched {
