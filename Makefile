@@ -229,17 +229,18 @@ $(foreach l,$(LEVELS),$(foreach m,$(MODES),$(eval $(call sdc_rules,$(l),$(m)))))
 # timing session before its manifest is written.
 HANDOFF := $(BUILD)/handoff
 MODEL_CHECK := $(BUILD)/model_check
-handoff_files = $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(call views_dir,$(1))/$(1).lef \
-  $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(1),$(m),$(c)))) \
-  $(foreach c,$(CORNERS),$(call views_dir,$(1))/$(1)_$(c).spef) \
-  $(foreach m,$(MODES),$(call views_dir,$(1))/$(1)_$(m).sdc)
+handoff_files = $(RELEASE_LEVELS)/$(1)/final/$(1).gds $(RELEASE_LEVELS)/$(1)/final/$(1).v \
+  $(RELEASE_LEVELS)/$(1)/views/$(1).lef \
+  $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(RELEASE_LEVELS)/$(1)/views/$(1)_$(m)_$(c).lib)) \
+  $(foreach c,$(CORNERS),$(RELEASE_LEVELS)/$(1)/views/$(1)_$(c).spef) \
+  $(foreach m,$(MODES),$(RELEASE_LEVELS)/$(1)/views/$(1)_$(m).sdc)
 HANDOFF_LIBS_sector = $(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_sector),slow)
 HANDOFF_LIBS_coincidence_processor = $(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_coincidence_processor),slow) \
   $(HANDOFF)/$(PARTITION)/$(PARTITION)_func_slow.lib
 
-.PHONY: handoff check-models
-check-models: $(foreach l,$(LEVELS),$(call handoff_files,$(l)))
-	@STA_RUN="$(STA_RUN)" THREADS=$(THREADS) scripts/run_model_check --levels $(BUILD) --build $(MODEL_CHECK)
+.PHONY: handoff check-models release-levels
+check-models: release-levels
+	@STA_RUN="$(STA_RUN)" THREADS=$(THREADS) scripts/run_model_check --levels $(RELEASE_LEVELS) --build $(MODEL_CHECK)
 
 handoff: check-models
 	@rm -rf $(HANDOFF)
@@ -247,8 +248,8 @@ handoff: check-models
 	@cp $(MODEL_CHECK)/summary.txt $(HANDOFF)/model_check.txt
 	@$(foreach l,$(LEVELS),LIBS="$(HANDOFF_LIBS_$(l))" STA_RUN="$(STA_RUN)" MODES="$(MODES)" CORNERS="$(CORNERS)" \
 	  scripts/handoff_readback $(l) $(HANDOFF) $(BUILD)/handoff_readback &&) true
-	@scripts/handoff_manifest $(HANDOFF) --build $(BUILD) --signoff $(BUILD)/signoff $(LEVELS) > $(BUILD)/handoff_manifest.log \
-	  || { cat $(BUILD)/handoff_manifest.log; exit 1; }
+	@scripts/handoff_manifest $(HANDOFF) --build $(RELEASE_LEVELS) --signoff $(RELEASE_SIGNOFF) $(LEVELS) \
+	  > $(BUILD)/handoff_manifest.log || { cat $(BUILD)/handoff_manifest.log; exit 1; }
 	@echo "hand-off views and $(HANDOFF)/MANIFEST.txt in $(HANDOFF)"
 
 # KLayout's Python for the GDS
@@ -341,7 +342,7 @@ ci-flow: $(BUILD)/$(PARTITION)/place_detail.odb
 # Whole sign-off: both levels rebuilt to GDS, then the sign-off command at
 # each level (the partition first) and the project's own checks.
 SIGNOFF_JOBS ?= 7
-signoff: route views
+signoff: route views release-levels
 	JOBS=$(SIGNOFF_JOBS) scripts/signoff_all
 
 versions:
@@ -505,3 +506,21 @@ $(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/finish.odb
 	@test -f $@
 
 eco: $(ECO_HANDOFF_FILES) $(ECO_BUILD)/final/$(TOP).png
+
+# Release 1.1 is the partition and the ECO'd top. Their folders, and those
+# of their sign-off runs, are linked under one name each, so that the hand-off
+# and the own checks find every level as LEVEL/final, LEVEL/views and
+# LEVEL/reports.
+RELEASE_LEVELS := $(BUILD)/release
+RELEASE_SIGNOFF := $(BUILD)/release_signoff
+RELEASE_FOLDER_$(PARTITION) := $(PARTITION)
+RELEASE_FOLDER_$(TOP) := $(ECO)
+RELEASE_SIGNOFF_$(PARTITION) := signoff/$(PARTITION)
+RELEASE_SIGNOFF_$(TOP) := signoff/$(TOP)_$(ECO)
+
+release-levels: route views eco $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(PARTITION),$(m),$(c)))) \
+  $(foreach m,$(MODES),$(call views_dir,$(PARTITION))/$(PARTITION)_$(m).sdc)
+	@mkdir -p $(RELEASE_LEVELS) $(RELEASE_SIGNOFF)
+	@$(foreach l,$(LEVELS),ln -sfn ../$(RELEASE_FOLDER_$(l)) $(RELEASE_LEVELS)/$(l) && \
+	  ln -sfn ../$(RELEASE_SIGNOFF_$(l)) $(RELEASE_SIGNOFF)/$(l) &&) true
+	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true

@@ -133,10 +133,36 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "word-aligned 32-bit registers; the byte offset bits are ignored"
 
 # The ECO starts from the released top's routed layout and keeps its ports,
-# pins, outline and placement, and the clock tree but for the new register
-# on one of its leaves.
+# pins, outline and placement, and its clock tree but for the new register
+# on an aclk leaf. The gates that it removes are those of the two changed
+# registers' old data cones that nothing reads any more, as the ECO stage's
+# report names them.
 [frozen]
 start = "build/coincidence_processor/final/coincidence_processor.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control_registers.hist_skip_multiple$_DFFE_PP0P_"]
-reason = "the new CONTROL bit is a new scan flop on an aclk leaf of the tree"
+except = [
+  "u_control_registers.hist_skip_multiple$_DFFE_PP0P_",
+  "_036443_", "_036444_", "_036445_", "_036448_", "_036449_", "_036453_",
+  "_036454_", "_036455_", "_036457_", "_069245_", "hold24189",
+]
+reason = "the new CONTROL bit is a new scan flop on an aclk leaf of the tree; the removed gates are dead behind the two registers whose data the ECO changes"
+
+# The patch holds one register and 15 gates of the changed cones, and
+# touches 50 nets. Up to one diode for every ten changed nets may come on
+# top, the dead gates can't outnumber the gates that replace them, and the
+# router may move at most as many neighbouring nets as the patch touches.
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
