@@ -443,7 +443,8 @@ $(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/finish.odb
 .PHONY: eco
 eco: $(ECO_BUILD)/final/$(TOP).def
 
-# GDS and pictures of the ECO'd top, the second one around the new cells
+# GDS and pictures of the ECO'd top, the second one around the new cells,
+# which are marked
 $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).def scripts/merge_gds.py $(MACRO_GDS_$(TOP))
 	@echo "$(ECO): GDS"
 	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $< \
@@ -451,12 +452,11 @@ $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).def scripts/merge_gds.p
 	  --gds $(STDCELL_GDS) $(MACRO_GDS_$(TOP)) --map $(LAYER_MAP) --output $@ \
 	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; rm -f $@; exit 1; }
 
-$(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/patch.tsv scripts/eco_picture.tcl
+$(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/patch.tsv scripts/eco_picture.py
 	@echo "$(ECO): pictures"
-	@DEF_FILE=$< TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
-	  ECO_PATCH=$(ECO_BUILD)/patch.tsv PICTURE=$@ DETAIL_PICTURE=$(ECO_BUILD)/final/$(TOP)_cells.png \
-	  $(OPENROAD_RUN) scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	@$(PYTHON_KLAYOUT) scripts/eco_picture.py --gds $< --def $(ECO_BUILD)/final/$(TOP).def \
+	  --patch $(ECO_BUILD)/patch.tsv --picture $@ --detail $(ECO_BUILD)/final/$(TOP)_cells.png \
+	  > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
 
 # Views of the ECO'd top, one session for each mode and corner as for the
 # released levels
