@@ -90,7 +90,7 @@ reset. Reading a counter while the core reset is asserted answers SLVERR.
 Address  Name                  Type  Fields
 =======  ====================  ====  ==================================================
 0x000    ``ID``                RO    32'h4350_0001
-0x004    ``CONTROL``           RW    [0] histogram enable; [1] core soft reset, reads 0
+0x004    ``CONTROL``           RW    [0] histogram enable; [1] core soft reset, reads 0; [2] multiples left out of the histogram
 0x008    ``STATUS``            RO    [3:0] sector k running; [4] drain busy
 0x00C    ``TIME_OFFSET``       RW    [19:0] added to ``core_time``
 0x010    ``LIFETIME_ORIGIN``   RW    [15:0] signed, fine units
@@ -113,9 +113,50 @@ Address  Name                  Type  Fields
 
 A soft reset written to ``CONTROL`` resets the core (not ``core_time``, the
 control registers or the partitions) and completes before the B response.
+The same write sets bits 0 and 2, which the core reset then leaves as they
+are, so it must carry their wanted values.
 
 A drain started while one is running is ignored. ``STATUS[4]`` falls after
 the last word has been taken on the drain port.
+
+Multiples and the histogram
+---------------------------
+
+``CONTROL[2]`` was added in release 1.1. While it is set, a triple with the
+multiple flag makes no increment request. It is still sent on
+``triple_data`` with bit 7 set, counted in ``COUNT_MULTIPLE``, and counted in
+``COUNT_OUTSIDE`` when its bin or voxel is out of range, but it reaches no
+bin and is never counted in ``COUNT_HIST_DROP``. Triples without the flag are
+histogrammed as before. ``rst_n`` clears the bit through the control reset,
+so after reset the block behaves as release 1.0 did.
+
+The histogram reads the bit once for each triple, in the cclk cycle in which
+the triple leaves the emission-time unit. Counted in ``core_time``, that
+*read cycle* is the anchor's evaluation cycle plus 19 (P in the
+specification) plus the triple's wait in the emission queue. A triple whose
+anchor waits behind no older 511 keV single of its sector and which finds the
+emission queue empty is read when ``core_time`` equals its anchor's tick
+plus 75.
+
+A write to ``CONTROL`` changes the bit at the aclk edge one aclk cycle (two
+cclk cycles) before ``axi_bvalid`` rises. If ``axi_bvalid`` is first high in
+the cycle with ``core_time`` c, every triple read in cycle c - 2 or later
+takes the new value, and every triple read in cycle c - 3 or earlier the old
+one. For example, with c = 1000, a lone multiple whose anchor has tick 923 is
+read in cycle 998 and takes the new value, while one whose anchor has tick
+922 is read in cycle 997 and takes the old value.
+
+Seen from ``triple_data``, a triple is read 21 + (latest tick - anchor tick)
+cycles before its release cycle, less its wait for evaluation and in the
+queue, which is 1 to 25 cycles before it is sent. Software that does not
+follow the read cycles can count on every triple sent in cycle c + 23 or
+later having the new value, and every triple sent in cycle c - 2 or earlier
+the old one.
+
+A write that also requests a core soft reset changes the bit when the write
+is taken, before the core reset. Triples in flight at the reset may be lost
+as with any soft reset, and every triple finished after the B response takes
+the new value.
 
 Sector registers
 ================
@@ -179,6 +220,7 @@ Same-tick singles of one sector                evaluated in key order in consecu
 Anchors of several sectors in one cycle        all accepted, queued in sector order
 Sector disable or soft reset in traffic        block, drain, reset, hold, release (specification, *Sector reset sequence*)
 Core soft reset in traffic                     triples in flight are lost; ``core_time`` runs on
+``CONTROL[2]`` written in traffic              each triple takes the value of its read cycle (*Multiples and the histogram*)
 =============================================  ====================================================
 
 Partition ports

@@ -382,7 +382,12 @@ point source spreads over the four banks by lifetime.
 
 A finished triple that is histogrammed becomes an increment request as it
 leaves the emission-time unit, whether it is sent or not, while the
-histogram is enabled. Each bank:
+histogram is enabled. Since release 1.1, software can leave multiples out
+with ``CONTROL[2]``. While that bit is set, a triple with the multiple flag
+makes no request, so it reaches no bin and is never dropped at a bank queue,
+but it is sent and counted as before. The bit is read in the same cycle as
+the enable, and the interface document gives the cycle from which a write
+takes effect (*Multiples and the histogram*). Each bank:
 
 - keeps a queue of 4 requests. A request for a word that is already queued
   and not yet started is merged into that entry, which holds a count of up
@@ -465,6 +470,8 @@ Sector sclk side      the sector's reset sequence (``rst_n`` low      sclk
 The core reset clears the triple assembler, emission-time unit, release
 store, histogram pipelines (not the histogram memory) and the top's
 counters. The control reset clears the AXI slave and the top's registers.
+A core soft reset leaves the top's registers as they are, so the histogram
+enable and ``CONTROL[2]`` keep the values written with it.
 The sector configuration reset clears the partition's registers (energy and
 match windows, enable, crystal access registers), which survive link drops.
 
