@@ -524,3 +524,15 @@ release-levels: route views eco $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(ca
 	@$(foreach l,$(LEVELS),ln -sfn ../$(RELEASE_FOLDER_$(l)) $(RELEASE_LEVELS)/$(l) && \
 	  ln -sfn ../$(RELEASE_SIGNOFF_$(l)) $(RELEASE_SIGNOFF)/$(l) &&) true
 	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true
+
+# setup and hold at the ECO's registers, before and after
+ECO_ENDPOINTS := u_histogram.request_valid$$_DFF_PP0_/D u_control_registers.access_rdata[2]$$_DFFE_PP0P_/D \
+  u_control_registers.hist_skip_multiple$$_DFFE_PP0P_/D
+.PHONY: eco-endpoints
+eco-endpoints: eco
+	@$(foreach b,$(TOP) $(ECO),mkdir -p $(ECO_BUILD)/endpoints_$(b) && \
+	  $(call stage_env,$(TOP),endpoints,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD)/endpoints_$(b) \
+	  PREVIOUS=$(BUILD)/$(b)/finish.odb SPEF_FILE=$(BUILD)/$(b)/final/$(TOP).spef ENDPOINTS='$(ECO_ENDPOINTS)' \
+	  REPORT=$(ECO_BUILD)/reports/endpoints_$(b).rpt $(PNR_RUN) scripts/report_endpoints.tcl \
+	  > $(ECO_BUILD)/endpoints_$(b).log 2>&1 || { tail -20 $(ECO_BUILD)/endpoints_$(b).log; exit 1; } ; ) true
+	@$(foreach b,$(TOP) $(ECO),echo "== $(b)" && cat $(ECO_BUILD)/reports/endpoints_$(b).rpt &&) true
