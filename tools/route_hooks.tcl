@@ -34,3 +34,10 @@ proc wiring_faults {} {
   set rings [regexp -all -line {^Loop } $text]
   return [list [expr {$count - $rings}] $rings]
 }
+
+# The router times the inputs of a gate that switch together as one edge,
+# which speeds early edges. The timing models are for the level above, whose
+# timer takes each input alone, so they are written that way.
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
