@@ -188,7 +188,7 @@ define view_rules
 $(call views_dir,$(1))/$(1)_$(2)_$(3).inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2),$(3)) \
   $(call view_parasitics,$(1),$(2),$(3))
 	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),views,$(3)) MACRO_LIBS="$(call VIEW_LIBS_$(1),$(2),$(3))" EXTRACTION_RULES=$(EXTRACTION_RULES)' \
-	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl \
+	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl $(ROUTE_HOOKS) \
 	  $(sort constraints/$(1)_$(2).sdc $(call SDC_INPUTS,$(1))) $(BUILD)/$(1)/finish.odb \
 	  $(call VIEW_INPUTS_$(1),$(2),$(3)) $(call view_parasitics,$(1),$(2),$(3))
 
@@ -196,7 +196,8 @@ $(call model_lib,$(1),$(2),$(3)): $(call views_dir,$(1))/$(1)_$(2)_$(3).inputs
 	@echo "$(1): $(2) $(3) views"
 	@$(call stage_env,$(1),views,$(3)) MACRO_LIBS="$(call VIEW_LIBS_$(1),$(2),$(3))" \
 	  SDC_FILE=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) PREVIOUS=$(BUILD)/$(1)/finish.odb \
-	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(call views_dir,$(1)) $(PNR_RUN) flow/views.tcl \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) ROUTE_HOOKS=$(ROUTE_HOOKS) VIEWS_DIR=$(call views_dir,$(1)) \
+	  $(PNR_RUN) flow/views.tcl \
 	  > $(call views_dir,$(1))/$(2)_$(3).log 2>&1 || { tail -30 $(call views_dir,$(1))/$(2)_$(3).log; exit 1; }
 endef
 $(foreach l,$(LEVELS),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(l),$(m),$(c))))))
@@ -468,7 +469,7 @@ define eco_view_rules
 $(ECO_VIEWS)/$(TOP)_$(1)_$(2).inputs: FORCE $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),$(1),$(2)) \
   $(call eco_view_parasitics,$(1),$(2))
 	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(TOP),views,$(2)) MACRO_LIBS="$(call VIEW_LIBS_$(TOP),$(1),$(2))" EXTRACTION_RULES=$(EXTRACTION_RULES)' \
-	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(TOP)/settings.tcl \
+	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) \
 	  $(sort constraints/$(TOP)_$(1).sdc $(call SDC_INPUTS,$(TOP))) $(ECO_BUILD)/finish.odb \
 	  $(call VIEW_INPUTS_$(TOP),$(1),$(2)) $(call eco_view_parasitics,$(1),$(2))
 
@@ -477,7 +478,7 @@ $(call eco_model_lib,$(1),$(2)): $(ECO_VIEWS)/$(TOP)_$(1)_$(2).inputs
 	@mkdir -p $(ECO_VIEWS)
 	@$(call stage_env,$(TOP),views,$(2)) BUILD_DIR=$(ECO_BUILD) MACRO_LIBS="$(call VIEW_LIBS_$(TOP),$(1),$(2))" \
 	  SDC_FILE=constraints/$(TOP)_$(1).sdc MODE=$(1) CORNER=$(2) PREVIOUS=$(ECO_BUILD)/finish.odb \
-	  EXTRACTION_RULES=$(EXTRACTION_RULES) VIEWS_DIR=$(ECO_VIEWS) $(PNR_RUN) flow/views.tcl \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) ROUTE_HOOKS=$(ROUTE_HOOKS) VIEWS_DIR=$(ECO_VIEWS) $(PNR_RUN) flow/views.tcl \
 	  > $(ECO_VIEWS)/$(1)_$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/$(1)_$(2).log; exit 1; }
 endef
 $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call eco_view_rules,$(m),$(c)))))

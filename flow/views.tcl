@@ -44,6 +44,8 @@ if {$mode eq "func"} {
   }
 }
 read_spef $file
+source $::env(ROUTE_HOOKS)
+time_inputs_apart
 write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $views_dir/${level}_${mode}_$corner.lib
 
 # Every layer is blocked over the partition, so the top routes nothing

@@ -7,7 +7,8 @@ set side $::env(SIDE)
 set results [open $::env(RESULTS) w]
 
 # Ports of each interface, whose connected ones are sampled at the first,
-# the last and a few between; the scan ports are taken whole.
+# the last and a few between. The scan and AXI ports are taken whole: the
+# AXI valid inputs, which a sample missed, differ most from their data bits.
 set interfaces {
   sector {
     link {link_data* link_valid link_up}
@@ -214,7 +215,7 @@ proc sampled_ports {} {
         }
       }
       set count [llength $ports]
-      set taken [expr {$interface eq "scan" ? $count : min($count, $::samples)}]
+      set taken [expr {$interface in {scan axi} ? $count : min($count, $::samples)}]
       for {set i 0} {$i < $taken} {incr i} {
         lappend chosen [lindex $ports [expr {$taken == 1 ? 0 : round($i * ($count - 1.0) / ($taken - 1))}]]
       }
@@ -385,15 +386,10 @@ foreach row [time_ports $picked] {
 
   # A model that asks more than the layout (more setup or hold, a later
   # latest or an earlier earliest output) costs the chip margin, and one
-  # that asks less hides a miss, so optimism gets the tighter bound.
+  # that asks less hides a miss. Both get the same bound.
   set pessimistic [expr {$check eq "clock_to_output_min" ? $difference < 0 : $difference > 0}]
-  if {$pessimistic} {
-    set tolerance [expr {max(0.050, 0.05 * abs($routed_arc))}]
-    set bound pessimistic
-  } else {
-    set tolerance [expr {max(0.020, 0.02 * abs($routed_arc))}]
-    set bound optimistic
-  }
+  set tolerance [expr {max(0.020, 0.02 * abs($routed_arc))}]
+  set bound [expr {$pessimistic ? "pessimistic" : "optimistic"}]
   puts $results [format "%s  %s: model %.3f netlist %.3f difference %+.3f ns, %s (tolerance %.3f)" \
     [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}] $label $model_arc $routed_arc $difference \
     $bound $tolerance]
