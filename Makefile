@@ -537,3 +537,10 @@ eco-endpoints: eco
 	  REPORT=$(ECO_BUILD)/reports/endpoints_$(b).rpt $(PNR_RUN) scripts/report_endpoints.tcl \
 	  > $(ECO_BUILD)/endpoints_$(b).log 2>&1 || { tail -20 $(ECO_BUILD)/endpoints_$(b).log; exit 1; } ; ) true
 	@$(foreach b,$(TOP) $(ECO),echo "== $(b)" && cat $(ECO_BUILD)/reports/endpoints_$(b).rpt &&) true
+
+# What the ECO changed in the top's timing models, table by table
+.PHONY: eco-model-changes
+eco-model-changes: eco $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(TOP),$(m),$(c))))
+	@$(foreach m,$(MODES),$(foreach c,$(CORNERS),python3 scripts/compare_models.py $(call model_lib,$(TOP),$(m),$(c)) \
+	  $(call eco_model_lib,$(m),$(c)) > $(ECO_BUILD)/reports/model_changes_$(m)_$(c).txt && \
+	  echo "$(m) $(c): $$(tail -1 $(ECO_BUILD)/reports/model_changes_$(m)_$(c).txt)" &&)) true
