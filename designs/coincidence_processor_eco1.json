@@ -1,37 +1,37 @@
 {
   "top": "coincidence_processor",
   "files": [
-    "build/eco1/src/rtl/cp_pkg.sv",
-    "build/eco1/src/rtl/axi_lite_slave.sv",
-    "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/reset_sync.sv",
-    "build/eco1/src/rtl/clock_reset_control.sv",
+    "rtl/cp_pkg.sv",
+    "rtl/axi_lite_slave.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_reset_control.sv",
     "build/eco1/src/rtl/control_registers.sv",
-    "build/eco1/src/rtl/event_counters.sv",
-    "build/eco1/src/rtl/sram_hist_bank.sv",
-    "build/eco1/src/rtl/histogram_bank.sv",
+    "rtl/event_counters.sv",
+    "rtl/sram_hist_bank.sv",
+    "rtl/histogram_bank.sv",
     "build/eco1/src/rtl/histogram.sv",
-    "build/eco1/src/rtl/register_bus_bridge.sv",
-    "build/eco1/src/rtl/sram_fifo_half.sv",
-    "build/eco1/src/rtl/sync_2ff.sv",
-    "build/eco1/src/rtl/sector_fifo.sv",
-    "build/eco1/src/rtl/sector_counter.sv",
-    "build/eco1/src/rtl/sector_front_end.sv",
-    "build/eco1/src/rtl/sector_registers.sv",
-    "build/eco1/src/rtl/sector_reset_sequence.sv",
-    "build/eco1/src/rtl/sram_crystal_table.sv",
-    "build/eco1/src/rtl/sector_table.sv",
-    "build/eco1/src/rtl/window_entry.sv",
-    "build/eco1/src/rtl/window_select.sv",
-    "build/eco1/src/rtl/window_unit.sv",
-    "build/eco1/src/rtl/sector.sv",
-    "build/eco1/src/rtl/spine.sv",
-    "build/eco1/src/rtl/divide_pipeline.sv",
-    "build/eco1/src/rtl/isqrt_pipeline.sv",
-    "build/eco1/src/rtl/emission_time_unit.sv",
-    "build/eco1/src/rtl/merge_queue.sv",
-    "build/eco1/src/rtl/release_store.sv",
-    "build/eco1/src/rtl/triple_assembler.sv",
+    "rtl/register_bus_bridge.sv",
+    "rtl/sram_fifo_half.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sector_fifo.sv",
+    "rtl/sector_counter.sv",
+    "rtl/sector_front_end.sv",
+    "rtl/sector_registers.sv",
+    "rtl/sector_reset_sequence.sv",
+    "rtl/sram_crystal_table.sv",
+    "rtl/sector_table.sv",
+    "rtl/window_entry.sv",
+    "rtl/window_select.sv",
+    "rtl/window_unit.sv",
+    "rtl/sector.sv",
+    "rtl/spine.sv",
+    "rtl/divide_pipeline.sv",
+    "rtl/isqrt_pipeline.sv",
+    "rtl/emission_time_unit.sv",
+    "rtl/merge_queue.sv",
+    "rtl/release_store.sv",
+    "rtl/triple_assembler.sv",
     "build/eco1/src/rtl/triple_pipeline.sv",
     "build/eco1/src/rtl/coincidence_processor.sv"
   ],
@@ -72,9 +72,9 @@
     "top": "coincidence_processor_tb",
     "files": [
       "build/eco1/src/tb/cp_model_pkg.sv",
-      "build/eco1/src/tb/cp_bench_if.sv",
+      "tb/cp_bench_if.sv",
       "build/eco1/src/tb/cp_bench_pkg.sv",
-      "build/eco1/src/tb/coincidence_processor_tb.sv"
+      "tb/coincidence_processor_tb.sv"
     ],
     "inc": [],
     "data": [],
