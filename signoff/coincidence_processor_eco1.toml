@@ -36,7 +36,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "sector"
 lef = "$views/sector.lef"
-gds = "build/eco1/final/coincidence_processor.gds"
+gds = "$views/sector.gds"
 lib = { slow = "$views/sector_func_slow.lib", typical = "$views/sector_func_typ.lib", fast = "$views/sector_func_fast.lib" }
 # the partition's own run, whose drc and lvs judged this GDS
 report = "build/signoff/sector/report.json"
