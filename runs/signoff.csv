@@ -14,6 +14,21 @@ coincidence_processor,setup_slack_ns,0.595036
 coincidence_processor,synth_cells,43785
 coincidence_processor,timed_endpoints,51472
 coincidence_processor,wire_length_um,6.8538e+06
+coincidence_processor_eco1,bench_cycles,25724
+coincidence_processor_eco1,bench_singles_per_us,99.71
+coincidence_processor_eco1,cell_area_um2,1.03986e+06
+coincidence_processor_eco1,core_area_um2,1.17263e+07
+coincidence_processor_eco1,die_area_um2,1.18766e+07
+coincidence_processor_eco1,excepted_endpoints,16
+coincidence_processor_eco1,exceptions,6
+coincidence_processor_eco1,hold_slack_ns,0.098803
+coincidence_processor_eco1,max_delays_ns,8
+coincidence_processor_eco1,period_ns,10
+coincidence_processor_eco1,power_mw,157.214
+coincidence_processor_eco1,setup_slack_ns,0.595118
+coincidence_processor_eco1,synth_cells,43532
+coincidence_processor_eco1,timed_endpoints,51477
+coincidence_processor_eco1,wire_length_um,6.85808e+06
 sector,bench_cycles,25724
 sector,bench_singles_per_us,99.71
 sector,cell_area_um2,603909
