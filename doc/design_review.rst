@@ -212,3 +212,48 @@ Findings while writing the specification
        testbench keep the last single clear of the drop.
      - runs ``stop_sector2`` and ``stop_all``
 
+
+Release 1.1 review
+==================
+
+``CONTROL[2]``, which keeps multiples out of the histogram, was reviewed
+with the specification, the interface document and the patch by a reviewer
+who had no part in them. The reviewer also ran the patched bench on three
+broken copies of the RTL (the new value one cclk late, one aclk early, and
+the flag taken without the partner answer), and each failed a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Two multiple anchors of one tick in sectors 0 and 1 both "find the
+       emission queue empty", so the rule read both at tick plus 75, but
+       the queue takes the sector-1 triple a cycle later, where it takes the
+       bit's new value.
+     - minor
+     - The interface document counts a triple's wait in the queue in sector
+       order and gives this example.
+     - run ``skip_multiple`` (the write's edge, from both sides)
+   * - E2
+     - Release 1.0 software that wrote ones to unused ``CONTROL`` bits, as
+       release 1.0's own register test did (32'hFFFF_FFFD), now keeps
+       multiples out of the histogram.
+     - minor
+     - Unnamed register bits must be written as 0; the interface document
+       and the integration notes say so.
+     - run ``registers`` (reads bit 2 back)
+   * - E3
+     - With ``CONTROL[2]`` set, two multiples on one release cycle, or a
+       late multiple, are not histogrammed, while older sentences said
+       "both are histogrammed" and the triple's bit 12 was named
+       "histogrammed".
+     - minor
+     - Those sentences name the exception, and bit 12 is named "in range".
+     - run ``skip_multiple`` (multiples sent and not histogrammed); shared
+       and late multiples are not tested apart

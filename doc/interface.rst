@@ -82,8 +82,9 @@ nothing. Registers are word aligned, and address bits 1 and 0 are ignored.
 Top registers
 =============
 
-Byte addresses 0x000 to 0x0FF. Reset values are 0 unless given. RO registers
-ignore writes (OKAY). Counters are 32 bits, wrap, and are cleared by the core
+Byte addresses 0x000 to 0x0FF. Reset values are 0 unless given. Bits that no
+field names read 0 and must be written as 0, since a later release may give
+them a function. RO registers ignore writes (OKAY). Counters are 32 bits, wrap, and are cleared by the core
 reset. Reading a counter while the core reset is asserted answers SLVERR.
 
 =======  ====================  ====  ==================================================
@@ -123,20 +124,25 @@ Multiples and the histogram
 ---------------------------
 
 ``CONTROL[2]`` was added in release 1.1. While it is set, a triple with the
-multiple flag makes no increment request. It is still sent on
-``triple_data`` with bit 7 set, counted in ``COUNT_MULTIPLE``, and counted in
+multiple flag makes no increment request. It is sent on ``triple_data`` as
+before, with bit 7 set, and counted in ``COUNT_MULTIPLE``, and in
 ``COUNT_OUTSIDE`` when its bin or voxel is out of range, but it reaches no
 bin and is never counted in ``COUNT_HIST_DROP``. Triples without the flag are
 histogrammed as before. ``rst_n`` clears the bit through the control reset,
-so after reset the block behaves as release 1.0 did.
+so after reset the block behaves as release 1.0 did for software that
+writes 0 to the bits of ``CONTROL`` that it does not use. Release 1.0's
+register test wrote 32'hFFFF_FFFD there; such a write now sets the bit.
 
 The histogram reads the bit once for each triple, in the cclk cycle in which
 the triple leaves the emission-time unit. Counted in ``core_time``, that
 *read cycle* is the anchor's evaluation cycle plus 19 (P in the
 specification) plus the triple's wait in the emission queue. A triple whose
-anchor waits behind no older 511 keV single of its sector and which finds the
-emission queue empty is read when ``core_time`` equals its anchor's tick
-plus 75.
+anchor waits behind no older 511 keV single of its sector, and which waits no
+cycle in the emission queue (no anchor of a lower sector in its evaluation
+cycle and no older triple queued), is read when ``core_time`` equals its
+anchor's tick plus 75. The queue takes one triple a cycle in sector order,
+so of two such anchors of one tick in sectors 0 and 1, the second is read
+one cycle later.
 
 A write to ``CONTROL`` changes the bit at the aclk edge one aclk cycle (two
 cclk cycles) before ``axi_bvalid`` rises. If ``axi_bvalid`` is first high in
@@ -215,7 +221,7 @@ Crystal command while the sclk side is reset   SLVERR, nothing written or read
 Counter read while its side is in reset        SLVERR, reads 0
 Drain against increments on one bank           increments go first; a drain read takes a slot when the bank's queue is empty, and counts every increment finished before it
 Preset against increments on one word          in queue order through the pipeline; the preset overwrites what came before
-Two triples on one release cycle               lower anchor sector sent with shared flag; the other counted in ``COUNT_SHARED``, both histogrammed
+Two triples on one release cycle               lower anchor sector sent with shared flag; the other counted in ``COUNT_SHARED``, both histogrammed (multiples not while ``CONTROL[2]`` is set)
 Same-tick singles of one sector                evaluated in key order in consecutive cycles; released by their own ticks
 Anchors of several sectors in one cycle        all accepted, queued in sector order
 Sector disable or soft reset in traffic        block, drain, reset, hold, release (specification, *Sector reset sequence*)

@@ -268,7 +268,8 @@ latest tick. From the anchor's evaluation the path takes
 ``RESULT_LATENCY``, the assembler, the queue in front of the emission-time
 unit and that unit's pipeline, P cycles in all (P is stated with the
 pipeline in *Emission-time unit*). The condition is ``E + P + backlog <= 96``.
-A triple that misses it is counted as late and histogrammed but not sent.
+A triple that misses it is counted as late and histogrammed but not sent
+(a multiple is not histogrammed while ``CONTROL[2]`` is set).
 
 Triple assembler
 ================
@@ -344,7 +345,7 @@ Bits       Field
 [37:28]    emission point y
 [27:18]    emission point z
 [17:13]    bin (valid when bit 12 is set)
-[12]       histogrammed: voxel and bin in range
+[12]       in range: voxel and bin in range
 [11:10]    anchor's sector
 [9:8]      prompt's sector
 [7]        multiple
@@ -367,7 +368,8 @@ release cycle.
 When two triples have one release cycle, the one whose anchor has the lower
 sector number is sent, with the shared flag set. If both anchors are in one
 sector, the one evaluated first is sent. The other triple is counted and not
-sent. Both are histogrammed. A triple that is finished in or after its
+sent. Both are histogrammed, unless they are multiples and ``CONTROL[2]`` is
+set. A triple that is finished in or after its
 release cycle is counted as late and not sent.
 
 Histogram
