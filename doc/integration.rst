@@ -5,8 +5,36 @@ Coincidence processor: integration notes
 The coincidence processor is delivered as a hard block of 4,028.16 by
 2,948.40 um that contains four hardened sector partitions. This note gives
 the chip top what the block needs around it and what it guarantees. All
-figures come from the release run r08 (commit 837c768) unless another
+figures come from the release run r10 (commit 3a9f4a8) unless another
 run is named.
+
+Release 1.1
+===========
+
+Release 1.1 adds one register bit, ``CONTROL[2]``, which keeps triples with
+the multiple flag out of the histogram (interface document, *Multiples and
+the histogram*). It resets to 0, so software that writes 0 to the
+bits of ``CONTROL`` that it does not use sees release 1.0. Software that
+wrote ones there (release 1.0's own register test wrote 32'hFFFF_FFFD) now
+sets the bit. The change was made as an ECO on release 1.0's routed top, and
+the chip sees it as follows:
+
+- No port, pin shape, pin order, outline or supply pin changed, and the
+  abstract LEF is the same as release 1.0's. The partition and its hand-off
+  files did not change.
+- The top holds one more scan flop, on chain 20 (aclk), which now has 295
+  flops.
+- The top's timing models differ from release 1.0's at the AXI ports
+  alone. Against the release 1.0 models, on the layouts of r09
+  (``scripts/compare_models.py``),
+  115 of 1,530 tables of the functional slow model move by more than 1 ps.
+  The hold asked at ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` is
+  32 to 38 ps lower, because the models are now written with each gate
+  input timed alone (see *Hand-off files*), and the hold at the address and
+  data inputs moves by 20 ps at most. Of these, the ECO itself moved 11
+  tables by 12 ps at most: setup and hold of ``axi_wdata[0]`` and
+  ``axi_wdata[19]``, and clock-to-output of ``axi_rdata[3]`` and
+  ``axi_rdata[6]`` by under 2 ps.
 
 Hand-off files
 ==============
@@ -44,14 +72,21 @@ both. The functional models also keep ``rst_n``'s recovery and removal,
 which the shift models leave out because ``test_mode`` holds every reset
 off.
 
+The models are written from the routed layout with each gate input timed
+alone, as sign-off and the chip's timer time them. The router would
+otherwise time inputs that switch together as one faster edge, which made
+the release 1.0 models ask up to 38 ps more hold at the AXI valid inputs
+than the layout gives. Where an AXI valid input and a data bit do switch on
+one edge, the gate that joins them is faster than any of these timers says,
+by up to 39 ps at the slow corner, and the chip's hold margin at the AXI
+inputs should allow for that.
+
 The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
-clock-to-output of sampled ports of every interface. A model may be
-optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%). In r08
-all 3,660 compared arcs of the twelve models passed. The largest
-difference is the top's hold at its AXI inputs, which the model states
-30 ps above the layout at the slow corner, on the safe side. Every other
-interface agrees within 16 ps.
+clock-to-output of sampled ports of every interface, and of every AXI and
+scan port. A model may differ from the layout by max(20 ps, 2%) either way.
+In r10 all 4,752 compared arcs of the twelve models passed, the largest
+difference being 16 ps (clock-to-output of ``scan_out[3]``, typical corner), and 4 ps at the AXI ports.
 
 Clocks
 ======
@@ -74,7 +109,7 @@ timing on sign-off parasitics, for the chip's balancing:
 Clock         slow (ns)   fast (ns)   target (ns)   skew (ns)
 ============  ==========  ==========  ============  ==========
 ``cclk``      2.99        1.37        5.1           0.240
-``aclk``      2.89        1.30        5.1           0.034
+``aclk``      2.89        1.30        5.1           0.040
 ``sclk<k>``   1.08        0.47        4.6           0.038
 ============  ==========  ==========  ============  ==========
 
@@ -145,7 +180,7 @@ Chains                          Ports         Clock       Flops per chain
 sector k, chain 0               ``5k``        sclk<k>     549
 sector k, chains 1 to 4         ``5k+1`` to   cclk        750
                                 ``5k+4``
-top, chain 20                   ``20``        aclk        294
+top, chain 20                   ``20``        aclk        295
 top, chains 21 to 31            ``21`` to     cclk        866
                                 ``31``
 ==============================  ============  ==========  ===================
@@ -169,20 +204,21 @@ TopMetal2 anywhere over the block.
 The static IR-drop limit of 2% per rail is shared: 1% for the block and 1%
 for the chip's grid down to the block's TopMetal1 pins. Within the block
 the drops of its two levels add. The top drops at most 0.075% on VDD and
-0.087% on VSS from its pins, and a partition 0.054% and 0.058% from its
-own, so the block uses at most 0.145% of its 1%.
+0.085% on VSS from its pins, and a partition 0.054% and 0.058% from its
+own, so the block uses at most 0.143% of its 1%.
 
 Power on the testbench's workload, all four links at their peak, from a
-zero-delay simulation at the typical corner (glitches left out): 157.2 mW for the block, of which 23.7 mW in each partition.
+zero-delay simulation at the typical corner (glitches left out): 157.2 mW
+for the block, of which 23.7 mW in each partition.
 
 What was not run or not judged
 ==============================
 
 - DRC inside the kit's SRAMs: the sign-off command takes them as black
   boxes and checks only their pins, spacing and shorts against them.
-- The kit's extra DRC rules: left out of ``make signoff`` for their run time. They passed
-  in whole sign-off runs of both levels in r07, on layouts identical to the
-  release's.
+- The kit's extra DRC rules: left out of ``make signoff`` for their run
+  time. They passed in whole sign-off runs of both levels in r07, on
+  layouts identical to release 1.0's. EXTRARULES
 - Density rules and metal fill: the block has no fill; the chip's fill
   must keep out of the block or be checked with it.
 - The four histogram SRAMs and the partitions' SRAMs are timed with the

@@ -181,3 +181,43 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.040 million (cells)
+   * - r09
+     - e41304a
+     - sector
+     - make signoff from a clean build, SIGNOFF PASS
+     - +0.291
+     - 0
+     - +0.090
+     - not judged
+     - drc, lvs pass
+     - 603,909 (cells)
+   * - r09
+     - e41304a
+     - coincidence_processor_eco1
+     - ECO on the released top; lvs and levels failed on the configuration's partition GDS, stopped
+     - passed, run stopped before its figures
+     - 0
+     - passed
+     - not judged
+     - lvs error inside the partition
+     - not reported
+   * - r10
+     - 3a9f4a8
+     - sector
+     - make signoff from a clean build, SIGNOFF PASS
+     - +0.291
+     - 0
+     - +0.090
+     - not judged
+     - drc, lvs pass
+     - 603,909 (cells)
+   * - r10
+     - 3a9f4a8
+     - coincidence_processor_eco1
+     - make signoff from a clean build, ECO on the released top, SIGNOFF PASS
+     - +0.595
+     - 0
+     - +0.099
+     - not judged
+     - drc, lvs pass
+     - 1.040 million (cells)

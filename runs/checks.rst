@@ -160,6 +160,8 @@ Run                                       Result
 ========================================  ============================================================
 RTL                                       ``RESET X CHECK PASS``, 0 unknown values, ID 32'h43500001 OKAY
 ``axi_bvalid`` reset removed              ``RESET X CHECK FAIL``, 2,000 unknown values from cycle 0, exit 1
+patched RTL of release 1.1 (r10)          ``RESET X CHECK PASS``
+final netlists of both levels (r10)       ``RESET X CHECK PASS``, the ECO'd top at the top level
 ========================================  ============================================================
 
 The bad copy is made by ``tests/cases/make_reset_x_case`` and run with
@@ -170,7 +172,12 @@ The bad copy is made by ``tests/cases/make_reset_x_case`` and run with
   FATAL: tests/reset_x_tb.sv:269: RESET X CHECK FAIL
 
 The kit's SRAM models have no time unit, so the simulator warns and gives
-them the testbench's. A netlist run has not been made yet.
+them the testbench's. On netlists the bench still takes its port widths
+from the RTL package, which the script then reads ahead of the file list;
+the first netlist run, in r09, failed to compile without it. In release
+1.1 ``make signoff`` runs the check on the patched RTL (each file that the
+patch changes given by ``--replace``) and on the final netlists, so the new
+register is covered.
 
 Scan shift check
 ================
@@ -610,33 +617,87 @@ hand-off SDC (its clocks, case analysis, loads and derates; budgets,
 uncertainty and driving cells left out, and the generated aclk replaced by
 cclk in the wrapper). It samples up to six connected ports per direction of
 every interface, all scan ports and every unconnected port, and compares
-setup, hold and the latest and earliest clock-to-output as arcs. A model
-may be optimistic by max(20 ps, 2%) and pessimistic by max(50 ps, 5%),
-since a pessimistic model costs the chip margin while an optimistic one
-hides a miss. Anything the timer cannot read, an unknown SDC command and a
-session that ends early fail it. ``make handoff`` and ``make signoff`` run
-it.
+setup, hold and the latest and earliest clock-to-output as arcs. The AXI
+ports are taken whole as well, because a sample of six missed the valid
+inputs, whose arcs differ most from those of the data bits. A model may
+differ from the layout by max(20 ps, 2%) either way. Anything the timer
+cannot read, an unknown SDC command and a session that ends early fail it.
+``make handoff`` and ``make signoff`` run it, on the partition and the
+ECO'd top of release 1.1.
 
-The first bound was max(20 ps, 2%) both ways, and it failed four arcs: the
-top's model asks 25 to 39 ps more hold at ``axi_wvalid`` than the routed
-netlist gives (2.3%, aclk, slow and typical corners, both modes). Setup on
-the same ports agrees within 1 ps. We have not found why the model writer
-adds this for the generated clock, and the bound for a pessimistic model
-was set apart then.
+Up to release 1.0 a pessimistic model was allowed max(50 ps, 5%), after the
+first bound of max(20 ps, 2%) failed four arcs: the top's model asked 25 to
+39 ps more hold at ``axi_wvalid`` than the routed netlist gave. The cause is
+in the data path. The router, which writes the models, times the inputs of
+a gate that switch together as one edge, which is faster than either input
+alone. ``axi_wvalid`` and ``axi_wdata[29]`` meet at ``_037906_``
+(``sg13g2_a22oi_1``), where the delay report of a timing session on
+release 1.0's top reads::
+
+    Table value = 0.1092 ... Inputs that switch together: delay -0.0349, slew -0.0185
+
+so the model's hold path was 39 ps shorter (0.5298 against 0.5689 ns) than
+in the plain timer, which takes each input alone, as sign-off does.
+``axi_arvalid`` loses 37 ps the same way at ``_037954_``. Clock latency
+(2.5714 against 2.5718 ns), port slew and load, parasitics and derates
+agreed. The views are now written with each input timed alone (the hook
+``time_inputs_apart`` in ``tools/route_hooks.tcl``), the partition's models
+came out byte for byte the same, and both directions went back to
+max(20 ps, 2%). Where two AXI inputs do switch on one edge, such a gate is
+faster than sign-off and the models say, by up to 39 ps at the slow corner,
+which the chip's hold margin at these inputs has to allow for.
+
+The cases below were last run on r10's hand-off set.
 
 ============================================  ================================================
 Case (``tests/cases/make_model_cases``)        Result
 ============================================  ================================================
 setup of ``link_data[0]`` 100 ps late         ``FAIL ... difference +0.100 ns, pessimistic
-                                              (tolerance 0.061)``, exit 1
+                                              (tolerance 0.024)``, exit 1
 the same 30 ps early                          ``FAIL ... difference -0.030 ns, optimistic
                                               (tolerance 0.024)``, exit 1
+the same 30 ps late                           ``FAIL ... difference +0.030 ns, pessimistic
+                                              (tolerance 0.024)``, exit 1; it passed the
+                                              bound of release 1.0
 model cut off in the middle                   the model's session fails to read it, exit 1
 functional SDC that sources a machine file    the read-back fails: the SDC names a file
                                               outside the hand-off set
 ============================================  ================================================
 
-On the layouts of commit 1e60f90 (r07) all 3,660 comparisons passed; the
-largest differences were 30 ps of pessimistic hold at the top's AXI inputs
-and 16 ps at its scan outputs.
+On the layouts of commit 1e60f90 (r07) all 3,660 comparisons passed under
+the bounds of release 1.0; the largest differences were 30 ps of
+pessimistic hold at the top's AXI inputs and 16 ps at its scan outputs. In
+r10, on the partition and the ECO'd top with the models written input by
+input and the AXI ports taken whole, all 4,752 comparisons passed at
+max(20 ps, 2%); the largest difference was 16 ps (clock-to-output of
+``scan_out[3]``), and 4 ps at the AXI ports.
 
+
+ECO steps
+=========
+
+The ECO of release 1.1 rests on three steps of our own, each of which stops
+``make eco`` when it cannot do its part.
+
+``tools/eco_compare.sh`` runs the equivalence checker on the released and
+the patched synthesized netlists, registers paired by name and each new
+register a free input of both. It expects the verdict NOT-EQUIVALENT with a
+complete list of differing points. ``scripts/eco_cones.py patch`` takes the
+changed registers from that list, and accepts only differences at a
+register's data, since the stage does not move clocks or resets. Its
+matches of nets by simulation are no proof. The sign-off ``equiv`` check
+proves the ECO's final netlist against the patched synthesized one, and
+``frozen`` compares the layout with its start.
+
+``scripts/compare_models.py`` lists the timing tables that moved between
+two models of one cell. It is a report, not a check, but it fails on a
+model that it cannot read.
+
+======================================================  ====================================================
+Bad input                                               Result
+======================================================  ====================================================
+the released synthesized netlist compared with itself   ``Verdict: EQUIVALENT (exit 0)``, then "the netlists
+                                                        are equal", exit 1
+patch from the report of that run                       "no complete list of differences (exit 0)", exit 1
+a model cut off after 20,000 bytes                      ``FAIL  unbalanced braces``, exit 1
+======================================================  ====================================================
