@@ -218,7 +218,8 @@ What was not run or not judged
   boxes and checks only their pins, spacing and shorts against them.
 - The kit's extra DRC rules: left out of ``make signoff`` for their run
   time. They passed in whole sign-off runs of both levels in r07, on
-  layouts identical to release 1.0's. EXTRARULES
+  layouts identical to release 1.0's, and on the ECO'd top of release
+  1.1 in a drc run alone with them (862 rules, no marker).
 - Density rules and metal fill: the block has no fill; the chip's fill
   must keep out of the block or be checked with it.
 - The four histogram SRAMs and the partitions' SRAMs are timed with the

@@ -128,6 +128,10 @@ ECO, patched sources to GDS                     42
 Not run
 =======
 
-The kit's extra DRC rules are not part of ``make signoff``. EXTRARULES The
+The kit's extra DRC rules are not part of ``make signoff``. A drc run alone
+with them passed on the ECO'd top of r09's build, whose DEFs are this
+run's (``signoff run --only drc`` with a copy of the ECO's configuration
+that sets ``extra_rules = true``; 862 KLayout rules, no marker, 5,008 s).
+The
 partition was not run with ``--release`` again; it did not change, and its
 release run is r08's.
