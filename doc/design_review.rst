@@ -217,10 +217,10 @@ Release 1.1 review
 ==================
 
 ``CONTROL[2]``, which keeps multiples out of the histogram, was reviewed
-with the specification, the interface document and the patch by a reviewer
-who had no part in them. The reviewer also ran the patched bench on three
-broken copies of the RTL (the new value one cclk late, one aclk early, and
-the flag taken without the partner answer), and each failed a run.
+against the specification, the interface document and the patch, apart
+from their writing. The review also ran the patched bench on three broken
+copies of the RTL (the new value one cclk late, one aclk early, and the
+flag taken without the partner answer), and each failed a run.
 
 .. list-table::
    :header-rows: 1
