@@ -45,12 +45,13 @@ eleven bench runs, the stop and restart of sector 2 and of all four sectors
 among them, on the synthesized and the final netlist. The sign-off run
 counts the diode among the placed cells but not among the cells added.
 
-The release bars were then applied to the ECO'd top on the same build
-(``signoff run --release``, seven cores, into a folder of its own): its
-figures are compared with those just recorded, and nothing may be
-pending::
+The release bars were then applied to the ECO'd top and to the partition
+on the same build (``signoff run --release``, seven and eight cores, each
+into a folder of its own): the figures are compared with those just
+recorded, and nothing may be pending::
 
     SIGNOFF PASS coincidence_processor_eco1: 32 passed; not applicable: rebuilt, faults   (21 min 56 s)
+    SIGNOFF PASS sector: 30 passed; not applicable: frozen, rebuilt, levels, faults        (8 min 9 s)
 
 ``make THREADS=4 handoff`` on the same build then wrote the release 1.1 set
 in 127 s. Its manifest names the ECO's sign-off report as having judged the
@@ -132,6 +133,3 @@ The kit's extra DRC rules are not part of ``make signoff``. A drc run alone
 with them passed on the ECO'd top of r09's build, whose DEFs are this
 run's (``signoff run --only drc`` with a copy of the ECO's configuration
 that sets ``extra_rules = true``; 862 KLayout rules, no marker, 5,008 s).
-The
-partition was not run with ``--release`` again; it did not change, and its
-release run is r08's.
