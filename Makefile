@@ -352,10 +352,32 @@ versions:
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-# Release 1.1 is an ECO on the released top. Its RTL and bench changes are a
-# patch that is applied to a copy of rtl/ and tb/, so that rtl/ still builds
-# the release 1.0 database.
-ECO := eco1
+# The released levels: the partition and the top, or the ECO'd top where an
+# ECO is named. Their folders, and those of their sign-off runs, are linked
+# under one name each, so that the hand-off and the own checks find every
+# level as LEVEL/final, LEVEL/views and LEVEL/reports.
+RELEASE_LEVELS := $(BUILD)/release
+RELEASE_SIGNOFF := $(BUILD)/release_signoff
+RELEASE_FOLDER_$(PARTITION) := $(PARTITION)
+RELEASE_FOLDER_$(TOP) := $(or $(ECO),$(TOP))
+RELEASE_SIGNOFF_$(PARTITION) := signoff/$(PARTITION)
+RELEASE_SIGNOFF_$(TOP) := signoff/$(TOP)$(if $(ECO),_$(ECO))
+
+RELEASE_VIEW_LEVELS := $(PARTITION) $(if $(ECO),,$(TOP))
+release-levels: route views $(if $(ECO),eco) \
+  $(foreach l,$(RELEASE_VIEW_LEVELS),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(l),$(m),$(c))))) \
+  $(foreach l,$(RELEASE_VIEW_LEVELS),$(foreach m,$(MODES),$(call views_dir,$(l))/$(l)_$(m).sdc))
+	@mkdir -p $(RELEASE_LEVELS) $(RELEASE_SIGNOFF)
+	@$(foreach l,$(LEVELS),ln -sfn ../$(RELEASE_FOLDER_$(l)) $(RELEASE_LEVELS)/$(l) && \
+	  ln -sfn ../$(RELEASE_SIGNOFF_$(l)) $(RELEASE_SIGNOFF)/$(l) &&) true
+	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true
+
+# An ECO on the routed top, named by ECO (eco/$(ECO).patch, applied to a copy
+# of rtl/ and tb/, so that rtl/ still builds the frozen database). Release
+# 1.1 was such an ECO (eco1) and is folded into rtl/ and tb/ since release
+# 1.2; with ECO unset these rules are left out.
+ECO ?=
+ifneq ($(ECO),)
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCH := eco/$(ECO).patch
@@ -508,27 +530,8 @@ $(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/finish.odb
 
 eco: $(ECO_HANDOFF_FILES) $(ECO_BUILD)/final/$(TOP).png
 
-# Release 1.1 is the partition and the ECO'd top. Their folders, and those
-# of their sign-off runs, are linked under one name each, so that the hand-off
-# and the own checks find every level as LEVEL/final, LEVEL/views and
-# LEVEL/reports.
-RELEASE_LEVELS := $(BUILD)/release
-RELEASE_SIGNOFF := $(BUILD)/release_signoff
-RELEASE_FOLDER_$(PARTITION) := $(PARTITION)
-RELEASE_FOLDER_$(TOP) := $(ECO)
-RELEASE_SIGNOFF_$(PARTITION) := signoff/$(PARTITION)
-RELEASE_SIGNOFF_$(TOP) := signoff/$(TOP)_$(ECO)
-
-release-levels: route views eco $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(PARTITION),$(m),$(c)))) \
-  $(foreach m,$(MODES),$(call views_dir,$(PARTITION))/$(PARTITION)_$(m).sdc)
-	@mkdir -p $(RELEASE_LEVELS) $(RELEASE_SIGNOFF)
-	@$(foreach l,$(LEVELS),ln -sfn ../$(RELEASE_FOLDER_$(l)) $(RELEASE_LEVELS)/$(l) && \
-	  ln -sfn ../$(RELEASE_SIGNOFF_$(l)) $(RELEASE_SIGNOFF)/$(l) &&) true
-	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true
-
 # setup and hold at the ECO's registers, before and after
-ECO_ENDPOINTS := u_histogram.request_valid$$_DFF_PP0_/D u_control_registers.access_rdata[2]$$_DFFE_PP0P_/D \
-  u_control_registers.hist_skip_multiple$$_DFFE_PP0P_/D
+# (ECO_ENDPOINTS names the changed registers' D pins, in the ECO's make call)
 .PHONY: eco-endpoints
 eco-endpoints: eco
 	@$(foreach b,$(TOP) $(ECO),mkdir -p $(ECO_BUILD)/endpoints_$(b) && \
@@ -544,3 +547,4 @@ eco-model-changes: eco $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_
 	@$(foreach m,$(MODES),$(foreach c,$(CORNERS),python3 scripts/compare_models.py $(call model_lib,$(TOP),$(m),$(c)) \
 	  $(call eco_model_lib,$(m),$(c)) > $(ECO_BUILD)/reports/model_changes_$(m)_$(c).txt && \
 	  echo "$(m) $(c): $$(tail -1 $(ECO_BUILD)/reports/model_changes_$(m)_$(c).txt)" &&)) true
+endif

@@ -71,6 +71,7 @@ module coincidence_processor
   // control settings
   logic core_soft_reset;
   logic hist_enable;
+  logic hist_skip_multiple;
   logic [TICK_BITS-1:0] time_offset;
   logic [15:0] lifetime_origin;
   logic [3:0] bin_shift;
@@ -119,6 +120,7 @@ module coincidence_processor
   logic [3:0][1:0] partner_count;
   logic hist_valid;
   logic [13:0] hist_bin;
+  logic hist_multiple;
   logic count_triple;
   logic count_shared;
   logic count_late;
@@ -434,6 +436,7 @@ module coincidence_processor
     .triple_valid(triple_valid),
     .hist_valid(hist_valid),
     .hist_bin(hist_bin),
+    .hist_multiple(hist_multiple),
     .count_triple(count_triple),
     .count_shared(count_shared),
     .count_late(count_late),
@@ -450,6 +453,8 @@ module coincidence_processor
     .hist_enable(hist_enable),
     .hist_valid(hist_valid),
     .hist_bin(hist_bin),
+    .hist_multiple(hist_multiple),
+    .skip_multiple(hist_skip_multiple),
     .count_drop(count_hist_drop),
     .drain_start(drain_start),
     .drain_clear(drain_clear),
@@ -518,6 +523,7 @@ module coincidence_processor
     .core_reset_n(core_reset_n),
     .core_soft_reset(core_soft_reset),
     .hist_enable(hist_enable),
+    .hist_skip_multiple(hist_skip_multiple),
     .time_offset(time_offset),
     .lifetime_origin(lifetime_origin),
     .bin_shift(bin_shift),

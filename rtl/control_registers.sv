@@ -24,6 +24,7 @@ module control_registers
   input  logic core_reset_n,
   output logic core_soft_reset,
   output logic hist_enable,
+  output logic hist_skip_multiple,
   output logic [TICK_BITS-1:0] time_offset,
   output logic [15:0] lifetime_origin,
   output logic [3:0] bin_shift,
@@ -131,7 +132,7 @@ module control_registers
     end else begin
       case (word)
         ADDRESS_ID: top_rdata = ID_VALUE;
-        ADDRESS_CONTROL: top_rdata = {31'd0, hist_enable};
+        ADDRESS_CONTROL: top_rdata = {29'd0, hist_skip_multiple, 1'b0, hist_enable};
         ADDRESS_STATUS: top_rdata = {27'd0, drain_busy, sector_running};
         ADDRESS_TIME_OFFSET: top_rdata = 32'(time_offset);
         ADDRESS_LIFETIME_ORIGIN: top_rdata = 32'(lifetime_origin);
@@ -162,6 +163,7 @@ module control_registers
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       hist_enable <= 1'b0;
+      hist_skip_multiple <= 1'b0;
       time_offset <= '0;
       lifetime_origin <= '0;
       bin_shift <= '0;
@@ -172,7 +174,10 @@ module control_registers
       hist_data <= '0;
     end else if (access_request && access_write && top_region) begin
       case (word)
-        ADDRESS_CONTROL: hist_enable <= access_wdata[0];
+        ADDRESS_CONTROL: begin
+          hist_enable <= access_wdata[0];
+          hist_skip_multiple <= access_wdata[2];
+        end
         ADDRESS_TIME_OFFSET: time_offset <= access_wdata[TICK_BITS-1:0];
         ADDRESS_LIFETIME_ORIGIN: lifetime_origin <= access_wdata[15:0];
         ADDRESS_BIN_SHIFT: bin_shift <= access_wdata[3:0];

@@ -15,6 +15,8 @@ module histogram (
   // increments
   input  logic hist_valid,
   input  logic [13:0] hist_bin,
+  input  logic hist_multiple,
+  input  logic skip_multiple,
   output logic count_drop,
 
   // drain
@@ -107,7 +109,7 @@ module histogram (
       request_valid <= 1'b0;
       request_bin <= '0;
     end else begin
-      request_valid <= hist_valid & hist_enable;
+      request_valid <= hist_valid & hist_enable & ~(hist_multiple & skip_multiple);
       if (hist_valid) begin
         request_bin <= hist_bin;
       end

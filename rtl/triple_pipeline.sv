@@ -38,6 +38,7 @@ module triple_pipeline
   output logic triple_valid,
   output logic hist_valid,
   output logic [13:0] hist_bin,
+  output logic hist_multiple,
 
   // counter pulses
   output logic count_triple,
@@ -262,6 +263,7 @@ module triple_pipeline
   logic multiple_any;
 
   assign multiple_any = finished_multiple | partner_flag;
+  assign hist_multiple = multiple_any;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -98,6 +98,10 @@ package cp_bench_pkg;
     int reset_cycles;
     bit monitors_on;
 
+    // core time of the cycle in which axi_bvalid last rose
+    longint bvalid_rise;
+    bit bvalid_high;
+
     // links
     longint sclk_period [4];
     longint segment_first_edge [4][$];
@@ -1174,8 +1178,11 @@ package cp_bench_pkg;
                 fail("AXI ready while the control reset is asserted");
             end
             drain_waiting = 0;
+            bvalid_high = 0;
           end else begin
             reset_cycles = 0;
+            if (vif.axi_bvalid === 1'b1 && !bvalid_high) bvalid_rise = ct_now();
+            bvalid_high = vif.axi_bvalid === 1'b1;
             if (vif.aclk_phase === 1'b0 || vif.aclk_phase === 1'b1) begin
               if (phase_toggles >= 3 && phase_now == phase_prev) fail("aclk_phase does not alternate");
               if (phase_now != phase_prev) phase_toggles++;
@@ -2780,7 +2787,7 @@ package cp_bench_pkg;
           expect_read(addresses[i], ~pattern & masks[i], '1, OKAY, "read-back");
         end
         write_ok(REG_CONTROL, 32'hFFFF_FFFD);
-        expect_read(REG_CONTROL, 32'd1, '1, OKAY, "CONTROL read-back");
+        expect_read(REG_CONTROL, 32'd5, '1, OKAY, "CONTROL read-back");
         write_ok(REG_CONTROL, 32'd0);
         write_time_offset(20'h5_A5A5);
         expect_read(REG_TIME_OFFSET, 32'h0005_A5A5, '1, OKAY, "TIME_OFFSET read-back");
@@ -2925,6 +2932,266 @@ package cp_bench_pkg;
     endtask
 
     ////////////////////////////////////////////////////////////////////////
+    // multiples left out of the histogram
+
+    // A CONTROL write without a soft reset changes the register at the aclk
+    // edge one aclk cycle before axi_bvalid rises.
+    task write_control(logic [31:0] value);
+      write_ok(REG_CONTROL, value);
+      model.set_skip_multiple(bvalid_rise - 2, bvalid_rise - 2, value[2]);
+      model.set_histogram_enable(ct_now(), value[0]);
+    endtask
+
+    // One triple of the special geometry, its prompt offset chosen for a bin,
+    // and with a second prompt 6 fine units later when it is to be a multiple.
+    // A triple on every tick takes about one single per tick from every link,
+    // which is as fast as a link sends them, so the singles may come up to 14
+    // cycles early as well as late.
+    function void skip_triple(int label, int tick, int anchor_sector, int anchor_crystal, int partner_crystal,
+                              int wanted_bin, bit multiple, output int voxel);
+      int offset;
+      offset = offset_for_bin(anchor_crystal, partner_crystal, wanted_bin, voxel);
+      if (multiple && offset + 6 > model.settings.prompt_window)
+        fail($sformatf("skip case: the second prompt for bin %0d lies outside the prompt window", wanted_bin));
+      void'(case_add(anchor_sector, anchor_crystal, 1024 * tick + 40, KIND_511, -14, label, 38));
+      void'(case_add((anchor_sector + 2) % 4, partner_crystal, 1024 * tick + 30, KIND_511, -14, label, 38));
+      void'(case_add((anchor_sector + 1) % 4, CRYSTAL_PROMPT, 1024 * tick + 40 + offset, KIND_PROMPT, -14, label, 38));
+      if (multiple)
+        void'(case_add((anchor_sector + 3) % 4, CRYSTAL_PROMPT, 1024 * tick + 46 + offset, KIND_PROMPT, -14, label,
+                       38));
+    endfunction
+
+    // Sixteen triples on consecutive ticks into the eight words of bank 3
+    // that four geometries and bins 13 and 29 give. Two of every three are
+    // multiples, so the bank's queue overflows only if they are histogrammed.
+    task skip_bank_burst(int label);
+      int anchors [4];
+      int partners [4];
+      int voxels [4];
+      int voxel;
+      longint base;
+      anchors = '{CRYSTAL_ANCHOR, 504, 506, 508};
+      partners = '{CRYSTAL_PARTNER, 505, 507, 509};
+      for (int i = 0; i < 16; i++) begin
+        skip_triple(label, i, i % 4, anchors[i % 4], partners[i % 4], (i % 8 < 4) ? 13 : 29, i % 3 != 0, voxel);
+        if (i < 4) voxels[i] = voxel;
+      end
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < i; j++)
+          if (voxels[i] == voxels[j]) fail("skip case: two geometries of the bank burst share a voxel");
+      run_case(1, base);
+      settle_case(base, 16);
+      expect_case("bank burst", label, 16, 10);
+    endtask
+
+    // Ten multiples on consecutive ticks leave the emission unit in
+    // consecutive cycles, each into its own bin and the banks in turn.
+    // CONTROL is written so that the bit changes while they leave, and the
+    // model decides each of them by the cycle in which it leaves. Each case
+    // takes its own bins, so that an error in one cannot cancel one in another.
+    task skip_in_flight(int label, logic [31:0] before_value, logic [31:0] value, int bin_offset, int shift);
+      int wanted_bins [10];
+      int voxel;
+      int earlier;
+      int later;
+      longint base;
+      longint call;
+      longint latency;
+      longint change;
+      triple_record found [$];
+      wanted_bins = '{8, 12, 16, 20, 24, 28, 9, 17, 21, 25};
+      for (int i = 0; i < 10; i++)
+        skip_triple(label, i, i % 4, CRYSTAL_ANCHOR, CRYSTAL_PARTNER, wanted_bins[i] + bin_offset, 1, voxel);
+      run_case(1, base);
+
+      // The current value again times the write, so that the bit changes
+      // about when the sixth multiple leaves. It changes two cycles before
+      // axi_bvalid rises.
+      call = ct_now();
+      write_control(before_value);
+      latency = bvalid_rise - call;
+      wait_until_ct(base + EVAL_DELAY + TRIPLE_PATH + 5 + shift + 2 - latency);
+      write_control(value);
+      change = bvalid_rise - 2;
+      settle_case(base, 10);
+      expect_case("multiples in flight", label, 10, 10);
+
+      void'(model.count_labelled(label, found));
+      earlier = 0;
+      later = 0;
+      foreach (found[i]) begin
+        if (model.histogram_cycle(found[i]) < change) earlier++;
+        else later++;
+      end
+      if (earlier < 2 || later < 2)
+        fail($sformatf("skip case: CONTROL changed at core time %0d, with %0d multiples leaving before and %0d after",
+                       change & 20'hFFFFF, earlier, later));
+      note($sformatf("CONTROL 0x%0h to 0x%0h: %0d multiples left before the change and %0d from it on", before_value,
+                     value, earlier, later));
+    endtask
+
+    // The core soft reset leaves CONTROL as it is written with it. Triples
+    // in flight are optional, and the bit may change anywhere in the access.
+    task soft_reset_control(logic [31:0] value);
+      longint first;
+      first = ct_now();
+      model.core_reset_begin(first);
+      write_ok(REG_CONTROL, value | 32'd2);
+      model.core_reset_end(ct_now());
+      model.set_skip_multiple(first, bvalid_rise, value[2]);
+    endtask
+
+    // rst_n in traffic; the links go quiet and the model starts anew
+    task reset_in_traffic(int traffic_cycles);
+      start_traffic();
+      wait_cycles(traffic_cycles);
+      @(posedge vif.cclk);
+      #(rng.range(1000, 8000));
+      assert_reset();
+      planner_on = 0;
+      for (int k = 0; k < 4; k++) begin
+        link_active[k] = 0;
+        delete_words_from(k, link_edge[k] + 2);
+        planned[k].delete();
+        next_free[k] = link_edge[k] + 2;
+        last_word_edge[k] = link_edge[k] + 1;
+      end
+      repeat (12) @(posedge vif.cclk);
+      model = new;
+      choose_settings(403, 797, -2048, 7, -256, 6);
+    endtask
+
+    // configuration after rst_n, with a clearing drain alongside
+    task configure_after_reset();
+      model_ready = 1;
+      model.start_time(ct_now());
+      start_drain(1);
+      write_top_settings();
+      for (int k = 0; k < 4; k++) write_windows(k);
+      enable_sectors(4'hF);
+      program_crystals(8, 0);
+      finish_drain();
+      model.histogram_cleared();
+      model.start_time(ct_now());
+    endtask
+
+    task traffic_and_drain(int traffic_cycles, string when);
+      start_traffic();
+      wait_cycles(traffic_cycles);
+      stop_traffic();
+      check_and_drain(when);
+    endtask
+
+    task check_and_drain(string when);
+      top_counts expected;
+      check_all_counters(when);
+      expected = model.counts(ct_now());
+      if (expected.multiple.low == 0) fail($sformatf("stimulus: no multiple %s", when));
+      start_drain(1);
+      finish_drain();
+      compare_histogram({"drain ", when});
+      model.histogram_cleared();
+    endtask
+
+    task run_skip_multiple();
+      int bin;
+      int voxel;
+      bit in_range;
+      longint lifetime;
+      logic [31:0] drops;
+      watchdog_cycles = 60000;
+      model = new;
+      choose_settings(61, 123, 0, 3, -64, 4);
+      bring_up(16, 1, 1, 1);
+      lifetime = special_lifetime(CRYSTAL_ANCHOR, CRYSTAL_PARTNER, CRYSTAL_PROMPT, -10, 0, bin, voxel, in_range);
+      model.settings.lifetime_origin = int'(lifetime) - 20 * 8 - 4;
+      write_ok(REG_LIFETIME_ORIGIN, {16'd0, 16'(model.settings.lifetime_origin)});
+      event_per_mille = 60;
+      share_511_per_mille = 500;
+      reject_per_mille = 10;
+      far_late_per_mille = 300;
+      gap_per_mille = 0;
+
+      // multiples sent and counted, not histogrammed, and never dropped
+      write_control(32'd5);
+      expect_read(REG_CONTROL, 32'd5, '1, OKAY, "CONTROL with multiples left out");
+      start_traffic();
+      wait_cycles(1500);
+      stop_traffic();
+      skip_bank_burst(850);
+      check_and_drain("with multiples left out");
+
+      // the same burst with multiples histogrammed overflows the bank's queue
+      write_control(32'd1);
+      model.limit_begin(ct_now());
+      skip_bank_burst(851);
+      model.limit_close(ct_now());
+      read_ok(REG_COUNT_HIST_DROP, drops);
+      if (drops == 0) fail("the bank burst with multiples histogrammed dropped no increment");
+      note($sformatf("bank burst with multiples histogrammed: %0d increments dropped", drops));
+      check_all_counters("after the bank bursts");
+
+      // the bit written while multiples leave the emission unit, both ways
+      skip_in_flight(852, 32'd1, 32'd5, 0, 0);
+      skip_in_flight(853, 32'd5, 32'd1, 2, 1);
+      check_all_counters("after writes in flight");
+      start_drain(1);
+      finish_drain();
+      compare_histogram("drain after writes in flight");
+    endtask
+
+    task run_skip_resets();
+      logic [1:0] response;
+      watchdog_cycles = 120000;
+      model = new;
+      choose_settings(403, 797, -2048, 7, -256, 6);
+      bring_up(16, 0, 1, 1);
+      event_per_mille = 60;
+      share_511_per_mille = 480;
+      reject_per_mille = 10;
+      far_late_per_mille = 300;
+      gap_per_mille = 0;
+
+      // the core soft reset keeps the bit
+      write_control(32'd5);
+      start_traffic();
+      wait_cycles(600);
+      soft_reset_control(32'd5);
+      expect_read(REG_CONTROL, 32'd5, '1, OKAY, "CONTROL after a core soft reset");
+      wait_cycles(600);
+
+      // a CONTROL write in the first cycle after a core soft reset
+      soft_reset_control(32'd5);
+      axi_write(REG_CONTROL, 32'd1, response, 4'hF, 0, 0, 1);
+      if (response !== OKAY) fail("CONTROL write right after a core soft reset: not OKAY");
+      model.set_skip_multiple(bvalid_rise - 2, bvalid_rise - 2, 0);
+      expect_read(REG_CONTROL, 32'd1, '1, OKAY, "CONTROL written right after a core soft reset");
+      wait_cycles(600);
+      stop_traffic();
+      check_and_drain("around the core soft resets");
+
+      // a CONTROL write in the first cycle after rst_n
+      write_control(32'd5);
+      reset_in_traffic(500);
+      release_reset();
+      axi_write(REG_CONTROL, 32'd5, response, 4'hF, 0, 0, 1);
+      if (response !== OKAY) fail("CONTROL write right after rst_n: not OKAY");
+      model.set_skip_multiple(bvalid_rise - 2, bvalid_rise - 2, 1);
+      model.set_histogram_enable(ct_now(), 1);
+      expect_read(REG_CONTROL, 32'd5, '1, OKAY, "CONTROL written right after rst_n");
+      configure_after_reset();
+      traffic_and_drain(800, "after rst_n with multiples left out");
+
+      // rst_n clears the bit
+      reset_in_traffic(500);
+      release_reset();
+      expect_read(REG_CONTROL, 32'd0, '1, OKAY, "CONTROL after rst_n");
+      configure_after_reset();
+      write_control(32'd1);
+      traffic_and_drain(800, "after rst_n with multiples histogrammed");
+    endtask
+
+    ////////////////////////////////////////////////////////////////////////
     // main
 
     function new(virtual cp_bench_if bench_if);
@@ -2945,6 +3212,8 @@ package cp_bench_pkg;
         phase_prev = 0;
         phase_toggles = 0;
         reset_cycles = 0;
+        bvalid_rise = 0;
+        bvalid_high = 0;
         planner_on = 0;
         planned_until = 0;
         measure_on = 0;
@@ -3003,6 +3272,8 @@ package cp_bench_pkg;
           "registers": run_registers();
           "limits": run_limits();
           "deep": run_deep();
+          "skip_multiple": run_skip_multiple();
+          "skip_resets": run_skip_resets();
           default: fail($sformatf("unknown run %s", test_name));
         endcase
         wait_cycles(20);

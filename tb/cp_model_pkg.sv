@@ -17,6 +17,10 @@ package cp_model_pkg;
   localparam int FRONT_END_MIN_LATENCY = 8;
   localparam int FRONT_END_MAX_LATENCY = 14;
 
+  // from the due single to the release store, without queue wait; the
+  // histogram takes a triple's increment at the end of this path
+  localparam int TRIPLE_PATH = 19;
+
   // Ticks are kept unwrapped and start at TIME_BASE, so that every model time
   // is positive; TIME_BASE is a multiple of 2^20 ticks and of 2^30 fine units.
   localparam longint TIME_BASE = 64'd1 << 22;
@@ -163,6 +167,8 @@ package cp_model_pkg;
     bit histogram_on;
     bit in_histogram;
     int generation;
+    bit skip_known;
+    int skip_state;
 
     function bit [63:0] word(bit shared_flag);
       bit [63:0] value;
@@ -333,6 +339,12 @@ package cp_model_pkg;
     longint enable_cycle[$];
     bit enable_value[$];
 
+    // CONTROL[2] by cycle; a write takes effect somewhere between its first
+    // and last cycle, and exactly at its first where the two are equal
+    longint skip_first[$];
+    longint skip_last[$];
+    bit skip_value[$];
+
     // histogram: words known from the last clearing drain or preset, plus
     // the triples counted into it since
     bit hist_known;
@@ -379,6 +391,9 @@ package cp_model_pkg;
       end
       enable_cycle.push_back(0);
       enable_value.push_back(0);
+      skip_first.push_back(0);
+      skip_last.push_back(0);
+      skip_value.push_back(0);
     endfunction
 
     function crystal_entry crystal(int sector, int index);
@@ -464,15 +479,53 @@ package cp_model_pkg;
       return value;
     endfunction
 
+    function void set_skip_multiple(longint first_cycle, longint last_cycle, bit value);
+      skip_first.push_back(first_cycle);
+      skip_last.push_back(last_cycle);
+      skip_value.push_back(value);
+    endfunction
+
+    // cycle in which a triple leaves the emission-time unit
+    function longint histogram_cycle(triple_record t);
+      return t.eval_cycle + t.queue_wait + TRIPLE_PATH;
+    endfunction
+
+    // 0: the triple makes its increment request, 1: it makes none, 2: either
+    function int skip_state(triple_record t);
+      int state;
+      longint at;
+      if (!t.multiple) return 0;
+      if (t.skip_known) return t.skip_state;
+      at = histogram_cycle(t);
+      state = 0;
+      foreach (skip_first[i]) begin
+        if (skip_last[i] <= at) state = skip_value[i];
+        else if (skip_first[i] <= at && state != skip_value[i]) state = 2;
+      end
+      return state;
+    endfunction
+
     // core_time moved by a TIME_OFFSET write while the links were quiet
     function void time_jump(longint time_before, longint time_after);
       bit enabled;
+      bit skipping;
       enabled = histogram_enabled_at(time_before);
       enable_cycle.delete();
       enable_value.delete();
       enable_cycle.push_back(0);
       enable_value.push_back(enabled);
       finalize(time_before);
+      foreach (triples[i]) begin
+        triples[i].skip_state = skip_state(triples[i]);
+        triples[i].skip_known = 1;
+      end
+      skipping = skip_value[skip_value.size() - 1];
+      skip_first.delete();
+      skip_last.delete();
+      skip_value.delete();
+      skip_first.push_back(0);
+      skip_last.push_back(0);
+      skip_value.push_back(skipping);
       foreach (singles[i]) begin
         if (time_before - singles[i].tick() > EXPIRE_AGE + 2) singles[i].expired = 1;
       end
@@ -769,7 +822,7 @@ package cp_model_pkg;
           if (t.over_budget || beyond_limit(t)) begin
             result.late.high += 1;
             result.queue_drop.high += 1;
-            if (t.in_histogram) result.hist_drop.high += 1;
+            if (t.in_histogram && skip_state(t) != 1) result.hist_drop.high += 1;
           end
         end
         if (certain + maybe > 0) begin
@@ -923,13 +976,16 @@ package cp_model_pkg;
       int count_high[int];
       foreach (hist_pending[i]) begin
         int b;
+        int skip;
+        skip = skip_state(hist_pending[i]);
+        if (skip == 1) continue;
         b = hist_pending[i].histogram_bin();
         if (!count_low.exists(b)) begin
           count_low[b] = 0;
           count_high[b] = 0;
         end
         count_high[b]++;
-        if (!optional_triple(hist_pending[i])) count_low[b]++;
+        if (!optional_triple(hist_pending[i]) && skip == 0) count_low[b]++;
       end
       for (int w = 0; w < HIST_WORDS; w++) begin
         bit [63:0] base;
