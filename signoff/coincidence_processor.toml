@@ -5,6 +5,12 @@ design = "designs/coincidence_processor.json"
 [vars]
 views = "build/sector/views"
 
+# Release 1.2 recovers power against release 1.1 (run r10): the block's
+# workload power 10% below 157.2 mW
+[[goal]]
+figure = "power_mw"
+max = 141.5
+
 [files]
 synth = "build/coincidence_processor/synth/coincidence_processor.v"
 def = "build/coincidence_processor/final/coincidence_processor.def"

@@ -1,6 +1,16 @@
 include = "signoff/sector.limits.toml"
 design = "designs/sector.json"
 
+# Release 1.2 recovers area and power against release 1.1 (run r10):
+# placed cells 15% below 603,909 um2, workload power 10% below 23.7 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 513000
+
+[[goal]]
+figure = "power_mw"
+max = 21.3
+
 [files]
 synth = "build/sector/synth/sector.v"
 def = "build/sector/final/sector.def"
