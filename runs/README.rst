@@ -221,3 +221,13 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.040 million (cells)
+   * - r11
+     - 370ba11
+     - sector
+     - release 1.1's build measured: area by unit, buffers by cause, power 23.71 mW
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 604,010 (cells)
