@@ -161,6 +161,27 @@ assertion on the distance failed in the locked bench's ``deep`` run
 (sector 0, entry 0, at 63,275 ns, distance -264), which moves core time
 back below its filler entries. The compares keep their full width.
 
+Flow try at placement
+=====================
+
+A rebuild of the partition with main's flow gave 603,743 um2 at global
+route (setup +0.771 ns slow, hold +0.087 ns fast, 305 overflowed tracks).
+Synthesis leaves only 17 nets above a fanout of 8, but placement drops its
+5,319 buffers and rebuilds the trees; the repair's trees are near the
+least count for the fanout limit, so the loss is elsewhere: 3,965 repair
+inverters (23,001 um2) that survive the removal of placement's buffers by
+name, and 1,954 cells on nets with a fanout of 8 or less. scan_en (3,550
+loads) and two window nets of 2,752 and 548 loads take about 1,200 cells.
+Logic, scan flops and clock buffers alone come to about 512,000 um2, so the
+flow cannot reach 513,000 um2 by itself: the netlist has to shrink too.
+
+A try that kept placement from repairing (to keep the synthesis trees) was
+worse in every figure and was taken back: 619,701 um2 at global route,
+setup -188.3 ns at detailed placement, 12,242 overflowed tracks. Next
+flow steps: take placement's inverters out with its buffers, recover area
+and power once setup is met, and keep the synthesis trees from being
+rebuilt.
+
 Not run
 =======
 
