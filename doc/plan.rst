@@ -190,6 +190,22 @@ pushed out. That entry is always expired at the specified link rate; if it is
 not, the window counts an eviction. The window is empty after the sector's
 core-side reset.
 
+Each entry's single sits behind a clock gate of its own, which opens only in
+a cycle in which the entry loads: it takes the new single, or it takes its
+neighbour's while the neighbour holds one. An entry that would take an empty
+neighbour's single keeps its own instead. It is then empty too, and no
+output reads an empty entry's single, because its flags are clear and a
+selection without a match falls back to entry 0, which never takes a
+neighbour's. The entries' singles are 1,464 of the partition's flip-flops.
+At the peak link rate they are clocked in at most one cycle in four, and at
+the workload's rate in about one cycle in 40. The flags (valid, evaluated,
+match) change in most cycles and stay on the sector's core clock.
+
+The evaluation candidate and the five results are each picked from the
+entries by priority. Each selection makes a one-hot choice from the match
+flags (entry 0 when nothing matches) and then ORs together the entries
+that the choice enables, 61 bits wide.
+
 Evaluation
 ----------
 
@@ -444,6 +460,8 @@ whose test enable is ``test_mode``. The instantiated gates are:
   sequence;
 - the histogram banks, open while the histogram is enabled or a drain or
   preset is running.
+- each window entry's single, open in a cycle in which the entry loads (24
+  in each partition, see *The window*).
 
 Synthesis infers further gates on register enables.
 

@@ -264,6 +264,7 @@ module sector
   window_unit u_window (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .test_enable(test_mode),
     .core_time(core_time),
     .sector_id(sector_id),
     .pair_window(pair_window),

@@ -3,6 +3,12 @@
 // neighbour stays, and otherwise takes its neighbour's. Each cycle it checks
 // its time against the windows around the four due singles and the partner
 // query, and its match flags travel with the single when it moves.
+//
+// The single's register is clocked only when it loads: from the new single,
+// or from an occupied neighbour. An entry that would take an empty
+// neighbour's single keeps its own instead; it is empty then too, and an
+// empty entry's single is never read (no flag of it is set, and the
+// selections fall back to entry 0, which never takes a neighbour's).
 module window_entry
   import cp_pkg::*;
 #(
@@ -11,6 +17,7 @@ module window_entry
 ) (
   input  logic clock,
   input  logic reset_n,
+  input  logic test_enable,
 
   // insertion
   input  logic insert,
@@ -19,11 +26,13 @@ module window_entry
   input  logic younger_before,
   input  logic [ENTRY_BITS-1:0] data_before,
   input  logic valid_before,
+  input  logic occupied_before,
   input  logic done_before,
   input  logic [5:0] hits_before,
   output logic younger,
   output logic [ENTRY_BITS-1:0] data,
   output logic valid_kept,
+  output logic occupied,
   output logic done_kept,
   output logic [5:0] hits,
 
@@ -68,6 +77,8 @@ module window_entry
   logic done;
   logic take_new;
   logic take_before;
+  logic load;
+  logic data_clock;
 
   logic [TIME_BITS-1:0] entry_time;
   logic [TICK_BITS-1:0] tick;
@@ -157,14 +168,22 @@ module window_entry
   // 13 bits decide whether its key is below the opposite's.
   assign hits[EARLIER_PAIR] = opposite_hit && !prompt && below(time_low[12:0], opposite_key);
 
-  // single
-  always_ff @(posedge clock or negedge reset_n) begin
+  // single, on a clock that runs only when it loads
+  assign occupied = valid;
+  assign load = take_new || (take_before && occupied_before);
+
+  clock_gate u_data_gate (
+    .clock(clock),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clock(data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       data <= '0;
-    end else if (take_new) begin
-      data <= new_data;
-    end else if (take_before) begin
-      data <= data_before;
+    end else begin
+      data <= take_new ? new_data : data_before;
     end
   end
 

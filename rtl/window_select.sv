@@ -1,4 +1,5 @@
-// Priority select of the oldest or the youngest matching entry
+// Priority select of the oldest or the youngest matching entry, as a one-hot
+// choice and an AND-OR of the entries; with no match it selects entry 0
 module window_select #(
   parameter int COUNT = 25,
   parameter int WIDTH = 61,
@@ -9,24 +10,31 @@ module window_select #(
   output logic [WIDTH-1:0] selected
 );
 
-  localparam int INDEX_BITS = $clog2(COUNT);
+  logic [COUNT-1:0] chosen;
+  logic [COUNT-1:0] seen_before;
 
-  logic [INDEX_BITS-1:0] index;
-
-  // Entries are ordered youngest first, so the oldest match is the last
-  // one found counting up and the youngest the last one counting down.
+  // Entries are ordered youngest first, so the oldest match is the one with
+  // no match above it and the youngest the one with no match below it.
   always_comb begin
-    index = '0;
     for (int position = 0; position < COUNT; position++) begin
-      if (OLDEST && match[position]) begin
-        index = INDEX_BITS'(position);
-      end
-      if (!OLDEST && match[COUNT - 1 - position]) begin
-        index = INDEX_BITS'(COUNT - 1 - position);
+      if (OLDEST) begin
+        seen_before[position] = (position == COUNT - 1) ? 1'b0 : |(match >> (position + 1));
+      end else begin
+        seen_before[position] = (position == 0) ? 1'b0 : |(match & ((COUNT'(1) << position) - COUNT'(1)));
       end
     end
   end
 
-  assign selected = data[index];
+  always_comb begin
+    chosen = match & ~seen_before;
+    chosen[0] = OLDEST ? !seen_before[0] : (match[0] || !(|match));
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int position = 0; position < COUNT; position++) begin
+      selected = selected | (data[position] & {WIDTH{chosen[position]}});
+    end
+  end
 
 endmodule

@@ -10,6 +10,7 @@ module window_unit
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic test_enable,
 
   // time, identity and windows
   input  logic [TICK_BITS-1:0] core_time,
@@ -93,6 +94,7 @@ module window_unit
   logic [DEPTH-1:0] younger;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] data;
   logic [DEPTH-1:0] valid_kept;
+  logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] done_kept;
   logic [DEPTH-1:0][5:0] hits;
   logic [DEPTH-1:0] pending;
@@ -103,6 +105,7 @@ module window_unit
   logic [DEPTH-1:0] younger_before;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] data_before;
   logic [DEPTH-1:0] valid_before;
+  logic [DEPTH-1:0] occupied_before;
   logic [DEPTH-1:0] done_before;
   logic [DEPTH-1:0][5:0] hits_before;
 
@@ -200,6 +203,7 @@ module window_unit
   assign younger_before = {younger[DEPTH-2:0], 1'b1};
   assign data_before = {data[DEPTH-2:0], ENTRY_BITS'(0)};
   assign valid_before = {valid_kept[DEPTH-2:0], 1'b0};
+  assign occupied_before = {occupied[DEPTH-2:0], 1'b0};
   assign done_before = {done_kept[DEPTH-2:0], 1'b0};
   assign hits_before = {hits[DEPTH-2:0], 6'd0};
 
@@ -210,17 +214,20 @@ module window_unit
     ) u_entry (
       .clock(clock),
       .reset_n(reset_n),
+      .test_enable(test_enable),
       .insert(accept),
       .new_data(single[SINGLE_BITS-1 -: ENTRY_BITS]),
       .new_prompt(!single[SINGLE_CLASS_BIT]),
       .younger_before(younger_before[index]),
       .data_before(data_before[index]),
       .valid_before(valid_before[index]),
+      .occupied_before(occupied_before[index]),
       .done_before(done_before[index]),
       .hits_before(hits_before[index]),
       .younger(younger[index]),
       .data(data[index]),
       .valid_kept(valid_kept[index]),
+      .occupied(occupied[index]),
       .done_kept(done_kept[index]),
       .hits(hits[index]),
       .expire_limit(expire_limit),
