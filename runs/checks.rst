@@ -179,6 +179,56 @@ the first netlist run, in r09, failed to compile without it. In release
 patch changes given by ``--replace``) and on the final netlists, so the new
 register is covered.
 
+Window lock-step check
+======================
+
+Release 1.2 gates the clock of each window entry's single and selects
+entries by a one-hot choice. ``scripts/run_window_lockstep`` runs
+``tests/window_lockstep_tb.sv``, which drives the window unit and release
+1.1's window unit (``tests/reference/``, written by
+``tests/reference/make_reference`` from commit 3a9f4a8) with the same
+inputs and compares all 18 outputs on every cycle. It also asserts that an
+entry's single changes only after a cycle in which its gate was enabled.
+Each seed starts with three full-rate phases (one time for every single,
+falling times, rising times) and then random phases with rates from every
+cycle to 0.5%, ticks around the late and early limits, same-tick bursts,
+jumps and wraps of ``core_time``, changed windows and sector number, peers'
+due singles and partner queries near the entries, and resets. A run fails
+if any result kind, eviction, same-tick burst, expiry, late or early
+single, due single or reset never happened. ``test_enable`` stays low: in
+scan the new entries load every cycle, unlike release 1.1's.
+
+===========================================  ==========================================================
+Run                                          Result
+===========================================  ==========================================================
+8 seeds of 500,000 cycles (CI's run)         PASS, 24 s; per seed 136k to 181k singles accepted,
+                                             107k to 155k evicted, 258k to 310k loads skipped for an
+                                             empty neighbour, every result kind non-zero in 17k to
+                                             33k cycles
+8 seeds of 2,000,000 cycles                  PASS, 74 s
+1 seed of 300 cycles                         FAIL: four kinds of event never happened
+===========================================  ==========================================================
+
+The bad copies are made by ``tests/cases/make_window_lockstep_cases`` and
+run with ``--replace``. Each failed all 8 seeds:
+
+============================================  ================================================
+Copy                                          First failure
+============================================  ================================================
+no match selects the last entry               cycle 3, all five result entries
+the oldest selection takes the youngest       cycles 9 to 33, prompt result entries
+an entry loads only the new single            cycles 4 to 33, for example
+                                              ``cycle 33: opposite_pair_count is 0, release
+                                              1.1 gives 2``
+the single on the ungated clock, loading as   outputs equal, the assertion fires:
+in release 1.1                                ``entry 19: single changed on a cycle without
+                                              load``
+============================================  ================================================
+
+Not checked by it: scan (``test_enable`` high), X on the inputs, the
+partition's connection of ``test_enable``, glitches on the gated clocks,
+and changes to the shared package, which would move both units alike.
+
 Scan shift check
 ================
 
