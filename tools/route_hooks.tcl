@@ -41,3 +41,16 @@ proc wiring_faults {} {
 proc time_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# Antenna repair on routed wires, to the kit's limits less a margin in
+# percent. Returns the number of nets found above that.
+proc repair_routed_antennas {cell margin} {
+  with_output_to_variable text {
+    repair_antennas $cell -ratio_margin $margin
+  }
+  puts -nonewline $text
+  if {![regexp {Found (\d+) antenna violations} $text -> count]} {
+    error "the antenna repair gave no count of nets"
+  }
+  return $count
+}
