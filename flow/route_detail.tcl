@@ -19,6 +19,19 @@ set rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capacitan
   $build_dir/extraction_slow.rules]
 repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $rules $route_options
 
+# The router avoids antennas only up to the kit's limit. Nets above the
+# limit less antenna_margin get bridges or diodes on their routed wires and
+# are routed again, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set found [repair_routed_antennas $antenna_cell $antenna_margin]
+  puts "antenna round $round: $found nets over the margin"
+  if {$found == 0} {
+    break
+  }
+  global_connect
+  detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+}
+
 # markers and faults of wiring that the route left
 set violations [router_violations $report_dir/route_detail_drc.rpt]
 lassign [wiring_faults] wiring rings
