@@ -11,6 +11,13 @@ views = "build/sector/views"
 figure = "power_mw"
 max = 141.5
 
+# Outline derived again at 52% starting utilization from the partition's
+# new outline and the top's synthesis: a die of 4005.60 x 2933.28 um,
+# against release 1.1's 11,876,627 um2
+[[goal]]
+figure = "die_area_um2"
+max = 11750000
+
 [files]
 synth = "build/coincidence_processor/synth/coincidence_processor.v"
 def = "build/coincidence_processor/final/coincidence_processor.def"

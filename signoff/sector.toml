@@ -11,6 +11,13 @@ max = 513000
 figure = "power_mw"
 max = 21.3
 
+# Outline derived again at 52% starting utilization from release 1.2's
+# synthesis (484,067 um2 of cells, 342,636 um2 of SRAMs): a die of
+# 2339.04 x 699.30 um, against release 1.1's 1,662,756 um2
+[[goal]]
+figure = "die_area_um2"
+max = 1636000
+
 [files]
 synth = "build/sector/synth/sector.v"
 def = "build/sector/final/sector.def"
