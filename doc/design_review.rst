@@ -257,3 +257,98 @@ flag taken without the partner answer), and each failed a run.
      - Those sentences name the exception, and bit 12 is named "in range".
      - run ``skip_multiple`` (multiples sent and not histogrammed); shared
        and late multiples are not tested apart
+
+
+Release 1.2 review
+==================
+
+The clock gate on each window entry's single and the one-hot selections
+were reviewed against the requirements and the changed plan alone, apart
+from the RTL. No case was found in which the partition's ports change.
+The rows give what the review asked to be shown, and where it now is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Empty entries now keep their own stale single instead of a shifted
+       copy. Any compare of an entry that is not qualified by its valid
+       flag (insertion, expiry, eviction, evaluation, counts) would then
+       differ from release 1.1, for example after a sector restarts half a
+       time wrap later.
+     - none in design
+     - Every compare of an entry is qualified by its valid flag; the plan
+       now says so.
+     - window lock-step check (258k to 310k skipped loads a seed, resets
+       and wraps of ``core_time``, every output equal)
+   * - G2
+     - The plan did not state the window's order, on which the claim that
+       entry 0 never takes a neighbour's single rests.
+     - minor
+     - The plan states the order (entry 0 youngest) and the push-out of
+       entry 23 or of the new single.
+     - window lock-step check (full-rate phases, 107k to 155k evictions a
+       seed, new singles dropped as oldest)
+   * - G3
+     - The load decision now ends at the gate's latch, ahead of the
+       flip-flops by the gated branch, and could lose setup.
+     - minor
+     - None needed.
+     - sign-off timing, r12: worst enable setup +1.305 ns at the slow
+       corner (``entry[9]``), against +0.316 ns for the partition
+   * - G4
+     - Skew between gated and free branches costs setup from the singles
+       into the match flags and hold into the singles.
+     - minor
+     - The tree is built through the gates with the partition's skew bound.
+     - sign-off clocks, slack and skew in both modes at both corners, r12
+   * - G5
+     - Synthesis might have gated the singles already, or put an inferred
+       gate in series with the new one.
+     - none in design
+     - The singles have no enable behind the gate. Synthesis gives 32
+       gates: 24 entries, the core gate and 7 inferred on other registers.
+     - synthesis report, r12
+   * - G6
+     - The gates' test enable is ``test_mode``, so in capture they stay
+       open and a stuck-at-1 enable is not seen by a scan test.
+     - minor (test coverage)
+     - None: every clock gate of the block follows this rule. Listed as a
+       known limit of scan test.
+     - not covered
+   * - G7
+     - The neighbour term of the enable cannot be seen at the ports, so its
+       mutants survive.
+     - minor
+     - The lock-step check asserts that a single changes only behind an
+       open gate.
+     - window lock-step check (a copy that loads on the free clock fails
+       only by this assertion); sign-off's mutant bar, r12
+   * - G8
+     - The plan's activity figures (one cycle in four at peak, one in 40 on
+       the workload) are averages, and the second needs a stated rate.
+     - minor
+     - The plan gives no rate. The effect is taken from the workload's
+       power run instead.
+     - power on the workload, r12 (registers 13.47 to 8.89 mW)
+   * - G9
+     - A synchronous clear of a single would be lost while its gate is
+       closed.
+     - none in design
+     - The singles are cleared only by the asynchronous reset; the plan
+       says so.
+     - window lock-step check (resets mid-run); four-state reset check
+   * - G10
+     - A gated clock written with a non-blocking assignment would let the
+       singles sample after the free registers have changed.
+     - none in design
+     - The wrapper is the kit's cell, whose model drives the gated clock
+       combinationally.
+     - window lock-step check on the kit's model; the locked bench at RTL
+       and gate level in sign-off, r12

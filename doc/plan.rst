@@ -190,16 +190,23 @@ pushed out. That entry is always expired at the specified link rate; if it is
 not, the window counts an eviction. The window is empty after the sector's
 core-side reset.
 
+Entry 0 holds the youngest single and entry 23 the oldest. A new single
+goes in at its place by key, the older entries move up by one, and a full
+window pushes out entry 23, or drops the new single if that is older still.
+Every compare of an entry (insertion, expiry, evaluation and all match
+flags) is qualified by the entry's valid flag.
+
 Each entry's single sits behind a clock gate of its own, which opens only in
 a cycle in which the entry loads: it takes the new single, or it takes its
 neighbour's while the neighbour holds one. An entry that would take an empty
 neighbour's single keeps its own instead. It is then empty too, and no
 output reads an empty entry's single, because its flags are clear and a
 selection without a match falls back to entry 0, which never takes a
-neighbour's. The entries' singles are 1,464 of the partition's flip-flops.
-At the peak link rate they are clocked in at most one cycle in four, and at
-the workload's rate in about one cycle in 40. The flags (valid, evaluated,
-match) change in most cycles and stay on the sector's core clock.
+neighbour's. The singles are cleared only by the core side's asynchronous
+reset, which does not need the clock. They are 1,464 of the partition's
+3,549 flip-flops, and each accepted single clocks only the occupied entries
+from its place up. The flags (valid, evaluated, match) change in most
+cycles and stay on the sector's core clock.
 
 The evaluation candidate and the five results are each picked from the
 entries by priority. Each selection makes a one-hot choice from the match
