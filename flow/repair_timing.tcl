@@ -27,10 +27,37 @@ if {[llength $chains] > 0} {
 # port meets logic straight. scan_en and test_mode are held by case
 # analysis in this mode, and their nets get buffer trees only when asked.
 buffer_ports
+# Nothing drives an input port's net until the chip routes to the port,
+# but the router counts a port as a driver and leaves these nets out of its
+# antenna repair. On a level whose ports the chip joins, each input port's
+# net gets a diode next to the port's buffer.
+if {$input_port_diodes} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set diodes 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master port_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+  puts "$diodes input ports given a diode"
+}
 repair_limits $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement

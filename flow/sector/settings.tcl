@@ -67,11 +67,17 @@ set hold_margin 0.1
 # Percent of the slew and capacitance limits kept in hand, for the same
 # spread of wire capacitance at sign-off.
 set limit_margin 15
+# The partition's input ports are driven by the top's cells in the block's
+# layout, so they get no diodes of their own.
+set input_port_diodes 0
 
 # global route
 set route_setup_margin 0.3
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+# Percent below the kit's antenna limit, at global and detailed route. The
+# rule's ratios read off the layout came up to 0.5% above the router's own,
+# so 12% here keeps them under 90% of the limit.
+set antenna_margin 12
 
 # Detailed route. Its repair extracts with the slow corner's capacitance,
 # as sign-off reads it, so only an ordinary margin is kept.
