@@ -231,3 +231,23 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - not run
      - 604,010 (cells)
+   * - r12
+     - 7dd1c6f
+     - sector
+     - window gates and one-hot selections, routed and signed off; goals fail on cell area
+     - +0.316
+     - 0
+     - +0.079
+     - 413 tracks at global route
+     - drc, lvs pass
+     - 603,442 (cells)
+   * - r12
+     - 7dd1c6f
+     - coincidence_processor
+     - routed and signed off; levels and goals fail, antenna check 212.3 of 200
+     - +0.823
+     - 0
+     - +0.091
+     - not judged
+     - drc, lvs pass
+     - 1.028 million (cells)
