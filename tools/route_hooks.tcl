@@ -43,10 +43,13 @@ proc time_inputs_apart {} {
 }
 
 # Antenna repair on routed wires, to the kit's limits less a margin in
-# percent. Returns the number of nets found above that.
+# percent, by diodes alone. Returns the number of nets found above that.
+# Bridges here lift routed wire onto Metal5, and sign-off's check, which
+# gives the driver no credit, then read 449.73 of 200 on a top net whose
+# only gate was one register's input.
 proc repair_routed_antennas {cell margin} {
   with_output_to_variable text {
-    repair_antennas $cell -ratio_margin $margin
+    repair_antennas $cell -ratio_margin $margin -diode_only
   }
   puts -nonewline $text
   if {![regexp {Found (\d+) antenna violations} $text -> count]} {
