@@ -43,13 +43,15 @@ proc time_inputs_apart {} {
 }
 
 # Antenna repair on routed wires, to the kit's limits less a margin in
-# percent, by diodes alone. Returns the number of nets found above that.
-# Bridges here lift routed wire onto Metal5, and sign-off's check, which
-# gives the driver no credit, then read 449.73 of 200 on a top net whose
-# only gate was one register's input.
-proc repair_routed_antennas {cell margin} {
+# percent, by diodes alone or with bridges too. Returns the number of nets
+# found above that.
+proc repair_routed_antennas {cell margin bridges} {
+  set options [list -ratio_margin $margin]
+  if {!$bridges} {
+    lappend options -diode_only
+  }
   with_output_to_variable text {
-    repair_antennas $cell -ratio_margin $margin -diode_only
+    repair_antennas $cell {*}$options
   }
   puts -nonewline $text
   if {![regexp {Found (\d+) antenna violations} $text -> count]} {
