@@ -20,14 +20,23 @@ set rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capacitan
 repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $rules $route_options
 
 # The router avoids antennas only up to the kit's limit. Nets above the
-# limit less antenna_margin get bridges or diodes on their routed wires and
-# are routed again, for up to three rounds.
+# limit less antenna_margin get diodes on their routed wires and are routed
+# again, for up to three rounds. Bridges lift wire onto Metal5, where
+# sign-off's antenna check, which gives the driver no credit, read 449.73
+# of 200 on a top net, so they come last, once, for the nets that no diode
+# mended.
 for {set round 1} {$round <= 3} {incr round} {
-  set found [repair_routed_antennas $antenna_cell $antenna_margin]
+  set found [repair_routed_antennas $antenna_cell $antenna_margin 0]
   puts "antenna round $round: $found nets over the margin"
   if {$found == 0} {
     break
   }
+  global_connect
+  detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+}
+if {$found > 0} {
+  set found [repair_routed_antennas $antenna_cell $antenna_margin 1]
+  puts "antenna bridges: $found nets over the margin"
   global_connect
   detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
 }
