@@ -75,9 +75,9 @@ set input_port_diodes 0
 set route_setup_margin 0.3
 set antenna_cell sg13g2_antennanp
 # Percent below the kit's antenna limit, at global and detailed route. The
-# rule's ratios read off the layout came up to 0.5% above the router's own,
-# so 12% here keeps them under 90% of the limit.
-set antenna_margin 12
+# rule's ratios read off the layout came up to 3% above the router's own at
+# the partitions' pins, so 15% here keeps them under 90% of the limit.
+set antenna_margin 15
 
 # Detailed route. Its repair extracts with the slow corner's capacitance,
 # as sign-off reads it, so only an ordinary margin is kept.
