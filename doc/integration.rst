@@ -2,11 +2,35 @@
 Coincidence processor: integration notes
 ==========================================
 
-The coincidence processor is delivered as a hard block of 4,028.16 by
-2,948.40 um that contains four hardened sector partitions. This note gives
+The coincidence processor is delivered as a hard block of 4,005.60 by
+2,933.28 um that contains four hardened sector partitions. This note gives
 the chip top what the block needs around it and what it guarantees. All
-figures come from the release run r10 (commit 3a9f4a8) unless another
+figures come from the release 1.2 run r13 (commit 841130d) unless another
 run is named.
+
+Release 1.2
+===========
+
+Release 1.2 keeps release 1.1's function, ports and registers and was
+built again from RTL to GDS. For the chip it changes the following:
+
+- The outline shrinks from 4,028.16 x 2,948.40 um to 4,005.60 x 2,933.28
+  um (11,749,546 um2), and each partition from 2,364.96 x 703.08 um to
+  2,339.04 x 699.30 um. Pins stay on the same sides, on the same layers and
+  in the same order; their positions along each edge move with the
+  outline, so the chip takes them from the new LEF.
+- The timing models have the same arcs as release 1.1's at every port, in
+  both modes and at every corner, with new values from the new layout.
+  All 4,752 compared arcs agree with the routed netlists within
+  max(20 ps, 2%).
+- Scan chains keep their ports, clocks and lengths (table under *Test*).
+- Power on the workload falls from 157.2 to 126.5 mW, 16.3 mW in each
+  partition (23.7 before), because each window entry's single is now
+  clocked only when it loads.
+- Each of the block's 169 input ports has an antenna diode beside its
+  buffer, so the chip's route to a port is judged against a protected net.
+  Inside the block, every antenna ratio by etch step is at most 171.4 of
+  the kit's 200.
 
 Release 1.1
 ===========
@@ -85,8 +109,7 @@ The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
 clock-to-output of sampled ports of every interface, and of every AXI and
 scan port. A model may differ from the layout by max(20 ps, 2%) either way.
-In r10 all 4,752 compared arcs of the twelve models passed, the largest
-difference being 16 ps (clock-to-output of ``scan_out[3]``, typical corner), and 4 ps at the AXI ports.
+In r13 all 4,752 compared arcs of the twelve models passed.
 
 Clocks
 ======
@@ -108,13 +131,15 @@ timing on sign-off parasitics, for the chip's balancing:
 ============  ==========  ==========  ============  ==========
 Clock         slow (ns)   fast (ns)   target (ns)   skew (ns)
 ============  ==========  ==========  ============  ==========
-``cclk``      2.99        1.37        5.1           0.240
-``aclk``      2.89        1.30        5.1           0.040
-``sclk<k>``   1.08        0.47        4.6           0.038
+``cclk``      2.62        see note    5.1           0.208
+``aclk``      2.48        see note    5.1           0.050
+``sclk<k>``   0.89        0.39        4.6           0.058
 ============  ==========  ==========  ============  ==========
 
 Skew is at the slow corner across the hierarchy, against a limit of 0.7 ns
-per domain.
+per domain. The fast corner's insertion is given for the sclk domains only,
+as flat timing reports it (0.39 ns); the top's own sign-off gives aclk
+0.99 ns there.
 
 Reset and link sequencing
 =========================
@@ -203,13 +228,14 @@ TopMetal2 anywhere over the block.
 
 The static IR-drop limit of 2% per rail is shared: 1% for the block and 1%
 for the chip's grid down to the block's TopMetal1 pins. Within the block
-the drops of its two levels add. The top drops at most 0.075% on VDD and
-0.085% on VSS from its pins, and a partition 0.054% and 0.058% from its
-own, so the block uses at most 0.143% of its 1%.
+the drops of its two levels add. The top drops at most 0.091% from its
+pins, and a partition 0.052% from its own, so the block uses at most
+0.143% of its 1%.
 
 Power on the testbench's workload, all four links at their peak, from a
-zero-delay simulation at the typical corner (glitches left out): 157.2 mW
-for the block, of which 23.7 mW in each partition.
+zero-delay simulation at the typical corner (glitches left out): 126.5 mW
+for the block, of which 16.3 mW in each partition (release 1.1: 157.2 and
+23.7 mW).
 
 What was not run or not judged
 ==============================
@@ -217,9 +243,7 @@ What was not run or not judged
 - DRC inside the kit's SRAMs: the sign-off command takes them as black
   boxes and checks only their pins, spacing and shorts against them.
 - The kit's extra DRC rules: left out of ``make signoff`` for their run
-  time. They passed in whole sign-off runs of both levels in r07, on
-  layouts identical to release 1.0's, and on the ECO'd top of release
-  1.1 in a drc run alone with them (862 rules, no marker).
+  time. They passed on both of r13's layouts in drc runs alone with them.
 - Density rules and metal fill: the block has no fill; the chip's fill
   must keep out of the block or be checked with it.
 - The four histogram SRAMs and the partitions' SRAMs are timed with the

@@ -594,22 +594,22 @@ their channels as tall as the top needs for its banks:
 =====================  ===============  ==================================
 Quantity               Value            From
 =====================  ===============  ==================================
-cells                  497,868 um2      synthesis of commit 313a3ea
+cells                  484,067 um2      synthesis of commit d21e22c
 SRAMs                  342,636 um2      one 512x64 and two 256x32
-core                   2349.60 x        (497,868 + 342,636) / 0.52
-                       687.96 um        = 1.62 mm2, width 3.4 x height
-die                    2364.96 x        core plus the grid's margin
-                       703.08 um
+core                   2323.68 x        (484,067 + 342,636) / 0.52
+                       684.18 um        = 1.59 mm2, width 3.4 x height
+die                    2339.04 x        core plus the grid's margin
+                       699.30 um
 =====================  ===============  ==================================
 
-The top's core is 4008.00 x 2925.72 um (die 4028.16 x 2948.40 um, a ratio
+The top's core is 3985.44 x 2910.60 um (die 4005.60 x 2933.28 um, a ratio
 of 1.37). Its height is four partitions and three channels. West of the
 partitions a column of rows 57.6 um wide holds the link ports' buffers,
 each beside its port and its partition's pin, and one VDD and one VSS
 strap. East of the column run a 10 um gap and the spine, 360 um wide, which
 holds only boundary registers and repeaters: the due broadcast, the
 results, the partner check, ``core_time`` and the register buses. The east
-region, 1215.36 um wide, is
+region, 1218.72 um wide, is
 sized for the top's own cells and the four histogram banks at 52%. The banks
 stand as two pairs at the north-east and south-east corners with their bank
 logic between them, the triple path lies in the middle level with the

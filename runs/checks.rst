@@ -210,7 +210,7 @@ Run                                          Result
 ===========================================  ==========================================================
 
 The bad copies are made by ``tests/cases/make_window_lockstep_cases`` and
-run with ``--replace``. Each failed all 8 seeds:
+run with ``--replace``. The first four failed all 8 seeds:
 
 ============================================  ================================================
 Copy                                          First failure
@@ -223,7 +223,16 @@ an entry loads only the new single            cycles 4 to 33, for example
 the single on the ungated clock, loading as   outputs equal, the assertion fires:
 in release 1.1                                ``entry 19: single changed on a cycle without
                                               load``
+entry 23's match bit inverted in the oldest   cycle 3, ``own_prompt_entry`` (1 seed of 50,000
+selections' priority                          cycles)
+entry 19's gate enable held at 1              cycle 4,469, ``opposite_prompt_entry`` (1 seed
+                                              of 50,000 cycles)
 ============================================  ================================================
+
+The last two are mutants that survived sign-off's own mutant run of the
+top in r13, whose bench rarely fills a window to 20 entries: the first in
+one selection there, widened here to all oldest selections, and the second
+as drawn, forced in a copy of the window unit.
 
 Not checked by it: scan (``test_enable`` high), X on the inputs, the
 partition's connection of ``test_enable``, glitches on the gated clocks,
