@@ -251,3 +251,23 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.028 million (cells)
+   * - r13
+     - 841130d
+     - sector
+     - release 1.2: make signoff from a clean build, SIGNOFF OPEN (cell-area goal pending)
+     - +0.316
+     - 0
+     - +0.079
+     - not judged
+     - drc, lvs pass; extra rules pass
+     - 603,491 (cells)
+   * - r13
+     - 841130d
+     - coincidence_processor
+     - release 1.2: make signoff from a clean build, SIGNOFF OPEN (levels: the partition's goal)
+     - +0.774
+     - 0
+     - +0.035
+     - not judged
+     - drc, lvs pass
+     - 1.028 million (cells)
