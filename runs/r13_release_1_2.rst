@@ -107,6 +107,18 @@ both levels passes at the release bars (the partition's in 18 minutes, the
 top's in 34). Release 1.2 therefore stands as built and signed off on
 every locked limit, with this one goal of its own open.
 
+Hand-off
+========
+
+``make handoff`` on this build wrote the 1.2 set (GDS, LEF, Liberty for
+both modes at three corners, netlist, SPEF of each corner, SDC of each
+mode) for both levels in ``build/handoff``, after the model check (4,752
+passed, 0 failed) and a read-back of every file (28 passed). The
+manifest's commit reads ``841130d-dirty`` because sign-off had written the
+run's figures to ``runs/signoff.csv`` in that clone; they are committed
+since. Its partition netlist holds all 103,682 placed cells, 10 of them
+antenna diodes.
+
 CI
 ==
 
