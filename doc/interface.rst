@@ -91,7 +91,7 @@ reset. Reading a counter while the core reset is asserted answers SLVERR.
 Address  Name                  Type  Fields
 =======  ====================  ====  ==================================================
 0x000    ``ID``                RO    32'h4350_0001
-0x004    ``CONTROL``           RW    [0] histogram enable; [1] core soft reset, reads 0; [2] multiples left out of the histogram
+0x004    ``CONTROL``           RW    [0] histogram enable; [1] core soft reset, reads 0; [2] multiples left out of the histogram; [3] out-of-range lifetimes in the end bins
 0x008    ``STATUS``            RO    [3:0] sector k running; [4] drain busy
 0x00C    ``TIME_OFFSET``       RW    [19:0] added to ``core_time``
 0x010    ``LIFETIME_ORIGIN``   RW    [15:0] signed, fine units
@@ -108,7 +108,7 @@ Address  Name                  Type  Fields
 0x048    ``COUNT_LATE``        RO    triples finished in or after their release cycle
 0x04C    ``COUNT_QUEUE_DROP``  RO    triples dropped at a full emission queue
 0x050    ``COUNT_HIST_DROP``   RO    increments dropped at a full bank queue
-0x054    ``COUNT_OUTSIDE``     RO    triples with bin or voxel out of range
+0x054    ``COUNT_OUTSIDE``     RO    triples with bin or voxel out of range (voxel only while ``CONTROL[3]`` is set)
 0x058    ``COUNT_MULTIPLE``    RO    triples with the multiple flag, sent or not
 =======  ====================  ====  ==================================================
 
@@ -163,6 +163,43 @@ A write that also requests a core soft reset changes the bit when the write
 is taken, before the core reset. Triples in flight at the reset may be lost
 as with any soft reset, and every triple finished after the B response takes
 the new value.
+
+End bins
+--------
+
+``CONTROL[3]`` was added in release 1.3.1. While it is set, a triple whose
+voxel lies in the grid and whose bin lies below 0 is given bin 0, and one
+whose bin lies above 31 is given bin 31. Such a triple is then in range: it
+is histogrammed like any other, it is sent with bit 12 of ``triple_data``
+set and the end bin in bits 17 to 13, and it is not counted in
+``COUNT_OUTSIDE``. A triple whose voxel lies outside the grid is counted in
+``COUNT_OUTSIDE`` and not histogrammed, whatever its bin. An end bin
+saturates at 65,535 like every bin, and back-to-back hits on one end bin
+count exactly, as on any bin. With the bit clear the block behaves as
+release 1.3 did.
+
+The bit acts before ``CONTROL[2]``: a multiple that is given an end bin is
+in range and not counted in ``COUNT_OUTSIDE``, but while ``CONTROL[2]`` is
+set it makes no increment request, as any multiple.
+
+The bin is formed one cycle before the triple leaves the emission-time
+unit, so ``CONTROL[3]`` is read once for each triple, in the cycle before
+its read cycle (*Multiples and the histogram*). A write to ``CONTROL``
+changes the bit at the same aclk edge as ``CONTROL[2]``. If ``axi_bvalid``
+is first high in the cycle with ``core_time`` c, every triple whose read
+cycle is c - 1 or later takes the new value of ``CONTROL[3]``, and every
+triple read in cycle c - 2 or earlier the old one. A write of both bits
+thus splits the triples read in cycle c - 2, which take the new
+``CONTROL[2]`` and the old ``CONTROL[3]``. For example, with c = 1000, a lone
+triple whose anchor has tick 923 is read in cycle 998 and takes the old
+``CONTROL[3]``, while one whose anchor has tick 924 is read in cycle 999 and
+takes the new one. Seen from ``triple_data``, every triple sent in cycle
+c + 24 or later has the new value, and every triple sent in cycle c - 1 or
+earlier the old one.
+
+``rst_n`` clears the bit through the control reset. The core reset, and a
+core soft reset written with it, leave it as it is, as they leave
+``CONTROL[2]``.
 
 Sector registers
 ================
@@ -227,6 +264,9 @@ Anchors of several sectors in one cycle        all accepted, queued in sector or
 Sector disable or soft reset in traffic        block, drain, reset, hold, release (specification, *Sector reset sequence*)
 Core soft reset in traffic                     triples in flight are lost; ``core_time`` runs on
 ``CONTROL[2]`` written in traffic              each triple takes the value of its read cycle (*Multiples and the histogram*)
+``CONTROL[3]`` written in traffic              each triple takes the value of the cycle before its read cycle (*End bins*)
+Both bits set, multiple with an end bin        given an end bin and not counted outside, but no increment (*End bins*)
+Hits on one end bin in consecutive cycles      each counted, up to saturation, as on any bin
 =============================================  ====================================================
 
 Partition ports
