@@ -352,3 +352,86 @@ The rows give what the review asked to be shown, and where it now is.
        combinationally.
      - window lock-step check on the kit's model; the locked bench at RTL
        and gate level in sign-off, r12
+
+Release 1.3.1 review
+====================
+
+``CONTROL[3]`` was reviewed against the requirements and the changed plan
+alone, apart from the RTL and the testbench. The reviewer worked the read
+cycle against ``CONTROL[2]`` and a write in traffic, bins just outside the
+range for several shifts and origins (including origins where a 16-bit
+wrap would pick the wrong end), a voxel outside the grid, multiples with
+both bits set, saturation, back-to-back hits and each reset, and found no
+fault in the arithmetic. Every row below is a fault of the text, and each
+is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - CONTROL holds 32'h0000_000D and software issues a core soft reset
+       with 32'h0000_0007, following the rule that the write must carry
+       bits 0 and 2. The plan keeps bit 3 at the written value, so the end
+       bins are switched off unseen.
+     - medium
+     - The soft-reset rule names bits 0, 2 and 3.
+     - ECO bench, resets in traffic with the bit set
+   * - E2
+     - Release 1.3 software that writes 32'hFFFF_FFFD now reads back
+       32'h0000_000D, and a lifetime below the range lands in bin 0
+       instead of ``COUNT_OUTSIDE``. Only the release 1.1 note said so.
+     - medium
+     - *End bins* states it, and the release 1.1 note says bits 2 and 3.
+     - ECO bench, register read-back
+   * - E3
+     - A write that also requests a core soft reset: the c - 1 / c - 2
+       rule and "the same edge as ``CONTROL[2]``" disagree when the reset
+       ends early, since the reset's length is not stated.
+     - low
+     - *End bins* takes the rule of ``CONTROL[2]``: the bit changes when
+       the write is taken, and every triple finished after the B response
+       takes the new value.
+     - ECO bench, core soft reset in traffic
+   * - E4
+     - Triple format bit 12 read as "the bin is an end bin".
+     - low
+     - Reworded.
+     - ECO bench, triple_data bits 17 to 12 against the model
+   * - E5
+     - The plan clamped the bin whatever the voxel, the interface only for
+       a voxel in the grid, and neither said that bits 17 to 13 are free
+       while bit 12 is clear.
+     - low
+     - Both clamp only for a voxel in the grid, and the interface says the
+       bits carry no meaning while bit 12 is clear.
+     - ECO bench, voxel outside the grid with the bit set
+   * - E6
+     - Older sentences still called any bin outside 0 to 31 out of range,
+       and the ``COUNT_OUTSIDE`` row did not say which value of the bit
+       counts.
+     - low
+     - The sentences point to *End bins*, and the row says "as read for the
+       triple".
+     - ECO bench, the bit written in traffic
+   * - E7
+     - ``ID`` is unchanged, so software can only find the bit by writing a
+       reserved bit.
+     - low
+     - Writing 1 to bit 3 and reading it back is allowed as a probe. ``ID``
+       stays, since the change is metal-only and the ID's constant bits are
+       not rewired.
+     - ECO bench, register read-back
+   * - E8
+     - Bin 0 is in bank 0 and bin 31 in bank 3, so lifetimes beyond the
+       range no longer spread over the banks, and one bank can run at its
+       limit.
+     - low
+     - *End bins* states the load and points to ``COUNT_HIST_DROP``.
+     - not covered by a run of its own; the bench compares
+       ``COUNT_HIST_DROP`` in every run

@@ -108,13 +108,13 @@ Address  Name                  Type  Fields
 0x048    ``COUNT_LATE``        RO    triples finished in or after their release cycle
 0x04C    ``COUNT_QUEUE_DROP``  RO    triples dropped at a full emission queue
 0x050    ``COUNT_HIST_DROP``   RO    increments dropped at a full bank queue
-0x054    ``COUNT_OUTSIDE``     RO    triples with bin or voxel out of range (voxel only while ``CONTROL[3]`` is set)
+0x054    ``COUNT_OUTSIDE``     RO    triples with bin or voxel out of range (voxel only, while ``CONTROL[3]`` as read for the triple is set)
 0x058    ``COUNT_MULTIPLE``    RO    triples with the multiple flag, sent or not
 =======  ====================  ====  ==================================================
 
 A soft reset written to ``CONTROL`` resets the core (not ``core_time``, the
 control registers or the partitions) and completes before the B response.
-The same write sets bits 0 and 2, which the core reset then leaves as they
+The same write sets bits 0, 2 and 3, which the core reset then leaves as they
 are, so it must carry their wanted values.
 
 A drain started while one is running is ignored. ``STATUS[4]`` falls after
@@ -126,12 +126,12 @@ Multiples and the histogram
 ``CONTROL[2]`` was added in release 1.1. While it is set, a triple with the
 multiple flag makes no increment request. It is sent on ``triple_data`` as
 before, with bit 7 set, and counted in ``COUNT_MULTIPLE``, and in
-``COUNT_OUTSIDE`` when its bin or voxel is out of range, but it reaches no
+``COUNT_OUTSIDE`` when its bin or voxel is out of range (*End bins*), but it reaches no
 bin and is never counted in ``COUNT_HIST_DROP``. Triples without the flag are
 histogrammed as before. ``rst_n`` clears the bit through the control reset,
 so after reset the block behaves as release 1.0 did for software that
 writes 0 to the bits of ``CONTROL`` that it does not use. Release 1.0's
-register test wrote 32'hFFFF_FFFD there; such a write now sets the bit.
+register test wrote 32'hFFFF_FFFD there; such a write now sets bits 2 and 3.
 
 The histogram reads the bit once for each triple, in the cclk cycle in which
 the triple leaves the emission-time unit. Counted in ``core_time``, that
@@ -176,7 +176,19 @@ set and the end bin in bits 17 to 13, and it is not counted in
 ``COUNT_OUTSIDE`` and not histogrammed, whatever its bin. An end bin
 saturates at 65,535 like every bin, and back-to-back hits on one end bin
 count exactly, as on any bin. With the bit clear the block behaves as
-release 1.3 did.
+release 1.3 did. Bits 17 to 13 of ``triple_data`` carry no meaning while
+bit 12 is clear.
+
+Bin 0 lies in bank 0 and bin 31 in bank 3, so while the bit is set the
+lifetimes beyond the range load only those two banks. Where most lifetimes
+fall beyond the range, one bank can take every request, and a burst above
+one request every two cycles is counted in ``COUNT_HIST_DROP``.
+
+Software that writes ones to unused bits of ``CONTROL`` (release 1.0's
+register test wrote 32'hFFFF_FFFD) now also sets the bit, which reads back 1.
+The ``ID`` register is that of release 1.3, so software finds the bit by
+writing 1 to it and reading it back, which is allowed as a probe on a block
+of release 1.3 as well, where it reads back 0.
 
 The bit acts before ``CONTROL[2]``: a multiple that is given an end bin is
 in range and not counted in ``COUNT_OUTSIDE``, but while ``CONTROL[2]`` is
@@ -197,9 +209,11 @@ takes the new one. Seen from ``triple_data``, every triple sent in cycle
 c + 24 or later has the new value, and every triple sent in cycle c - 1 or
 earlier the old one.
 
-``rst_n`` clears the bit through the control reset. The core reset, and a
-core soft reset written with it, leave it as it is, as they leave
-``CONTROL[2]``.
+A write that also requests a core soft reset changes the bit when the
+write is taken, before the core reset, as it changes ``CONTROL[2]``, and
+every triple finished after the B response takes the new value. ``rst_n``
+clears the bit through the control reset. The core reset leaves it as it
+is.
 
 Sector registers
 ================

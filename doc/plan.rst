@@ -344,13 +344,13 @@ prompt, with positions in millimetres and times in fine units.
 8. The lifetime is the annihilation time less the emission time, a signed
    16-bit number of fine units.
 9. The bin is ``(lifetime - LIFETIME_ORIGIN) >> BIN_SHIFT`` and must lie in
-   0 to 31. While ``CONTROL[3]`` is set, a bin below 0 becomes 0 and one
-   above 31 becomes 31, so only the voxel can then be out of range.
+   0 to 31. While ``CONTROL[3]`` is set and the voxel lies in the grid, a
+   bin below 0 becomes 0 and one above 31 becomes 31.
 10. The voxel index per axis is ``(P - GRID_ORIGIN) >> VOXEL_SHIFT`` and must
     lie in 0 to 7. The voxel number is ``vz * 64 + vy * 8 + vx``.
 
-A triple whose bin or voxel is out of range is sent but not histogrammed,
-and counted. Since release 1.3.1 software can keep the lifetimes beyond the
+A triple whose bin or voxel is out of range (after step 9) is sent but not
+histogrammed, and counted. Since release 1.3.1 software can keep the lifetimes beyond the
 histogram's range in its end bins with ``CONTROL[3]``, which the unit reads
 in the step that forms the bin, one cycle before the triple leaves it. The
 interface document gives the cycle from which a write takes effect (*End
@@ -373,7 +373,7 @@ Bits       Field
 [37:28]    emission point y
 [27:18]    emission point z
 [17:13]    bin (valid when bit 12 is set)
-[12]       in range: voxel and bin in range (bin in an end bin under ``CONTROL[3]``)
+[12]       in range: voxel and bin in range, the bin taken after ``CONTROL[3]`` has moved it to 0 or 31
 [11:10]    anchor's sector
 [9:8]      prompt's sector
 [7]        multiple
