@@ -65,13 +65,14 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
 # stages from the floorplan on, each reading the database of the one before
-PLACE_STAGES := floorplan macros pins scan_swap power place_global scan_stitch place_detail
+PLACE_STAGES := floorplan macros pins scan_swap power place_global spares scan_stitch place_detail
 PREVIOUS_macros := floorplan
 PREVIOUS_pins := macros
 PREVIOUS_scan_swap := pins
 PREVIOUS_power := scan_swap
 PREVIOUS_place_global := power
-PREVIOUS_scan_stitch := place_global
+PREVIOUS_spares := place_global
+PREVIOUS_scan_stitch := spares
 PREVIOUS_place_detail := scan_stitch
 CORNERS := slow typ fast
 

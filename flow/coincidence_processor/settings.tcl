@@ -51,6 +51,14 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # placement
 set placement_density 0.55
 
+# Spare cells: a group holds a fix of release 1.1's size (16 cells and a
+# register) with a choice of gates, and the groups of each clock follow
+# its registers
+set spare_group {sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+  sg13g2_mux2_1 2 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 1}
+set spare_groups {aclk 6 cclk 34}
+set spare_clock_roots {aclk {pin u_clock_reset_control.u_aclk_gate.u_cell/GCLK} cclk {port cclk}}
+
 # scan chains of the top's own flops: port bit and clock of each
 set scan_chains {
   {20 aclk} {21 cclk} {22 cclk} {23 cclk} {24 cclk} {25 cclk}
