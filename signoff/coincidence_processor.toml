@@ -5,13 +5,17 @@ design = "designs/coincidence_processor.json"
 [vars]
 views = "build/sector/views"
 
-# Release 1.2 recovers power against release 1.1 (run r10): the block's
-# workload power 10% below 157.2 mW
+# Release 1.3 adds spare cells: cell area and workload power at most 2%
+# above release 1.2's (run r13: 1,028,080 um2 and 126.52 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 1048600
+
 [[goal]]
 figure = "power_mw"
-max = 141.5
+max = 129.0
 
-# Outline derived again at 52% starting utilization from the partition's
+# Release 1.2's outline, unchanged: derived at 52% starting utilization from the partition's
 # new outline and the top's synthesis: a die of 4005.60 x 2933.28 um,
 # against release 1.1's 11,876,627 um2
 [[goal]]

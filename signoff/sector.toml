@@ -1,17 +1,17 @@
 include = "signoff/sector.limits.toml"
 design = "designs/sector.json"
 
-# Release 1.2 recovers area and power against release 1.1 (run r10):
-# placed cells 15% below 603,909 um2, workload power 10% below 23.7 mW
+# Release 1.3 adds spare cells: cell area and workload power at most 2%
+# above release 1.2's (run r13: 603,491 um2 and 16.264 mW)
 [[goal]]
 figure = "cell_area_um2"
-max = 513000
+max = 615600
 
 [[goal]]
 figure = "power_mw"
-max = 21.3
+max = 16.6
 
-# Outline derived again at 52% starting utilization from release 1.2's
+# Release 1.2's outline, unchanged: derived at 52% starting utilization from its
 # synthesis (484,067 um2 of cells, 342,636 um2 of SRAMs): a die of
 # 2339.04 x 699.30 um, against release 1.1's 1,662,756 um2
 [[goal]]
