@@ -20,6 +20,13 @@ proc repair_routed {setup_margin hold_margin limit_margin rules route_options} {
     -extract_args [list -ext_model_file $rules] -route_args $route_options
 }
 
+# hold on extracted wires, setup kept to its margin, and the touched nets
+# routed again
+proc repair_routed_hold {setup_margin hold_margin rules route_options} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_design \
+    -extract_args [list -ext_model_file $rules] -route_args $route_options
+}
+
 proc mend_route {} {
   finish_route
 }
