@@ -19,6 +19,14 @@ set rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capacitan
   $build_dir/extraction_slow.rules]
 repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $rules $route_options
 
+# Hold is closed at the fast corner, whose wires sign-off reads with 0.88 of
+# the nominal capacitance. On the slow corner's 1.12 the repair above read a
+# histogram SRAM's data input 36 ps better than the fast corner does, so hold
+# is repaired once more on the fast corner's extraction.
+set fast_rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capacitance_scale fast] \
+  $build_dir/extraction_fast.rules]
+repair_routed_hold $routed_setup_margin $routed_hold_margin $fast_rules $route_options
+
 # The router avoids antennas only up to the kit's limit. Nets above the
 # limit less antenna_margin get diodes on their routed wires and are routed
 # again, for up to three rounds. Bridges lift wire onto Metal5, where

@@ -105,8 +105,9 @@ set antenna_cell sg13g2_antennanp
 # the partitions' pins, so 15% here keeps them under 90% of the limit.
 set antenna_margin 15
 
-# Detailed route. Its repair extracts with the slow corner's capacitance,
-# as sign-off reads it, so only an ordinary margin is kept.
+# Detailed route. Its repairs extract as sign-off reads each corner, setup
+# on the slow corner's capacitance and hold on the fast one's, so only an
+# ordinary margin is kept.
 set routed_setup_margin 0.05
 set routed_hold_margin 0.03
 
