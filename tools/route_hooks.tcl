@@ -66,3 +66,9 @@ proc repair_routed_antennas {cell margin bridges} {
   }
   return $count
 }
+
+# Detailed route that adds no cell: antennas are cured by metal bridges
+# alone, and no repeater is put in for timing. A metal-only ECO routes so.
+proc route_without_cells {route_options} {
+  detailed_route {*}$route_options -bridge_antennas -no_timing
+}
