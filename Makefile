@@ -374,10 +374,11 @@ release-levels: route views $(if $(ECO),eco) \
 	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true
 
 # An ECO on the routed top, named by ECO (eco/$(ECO).patch, applied to a copy
-# of rtl/ and tb/, so that rtl/ still builds the frozen database). Release
-# 1.1 was such an ECO (eco1) and is folded into rtl/ and tb/ since release
-# 1.2; with ECO unset these rules are left out.
-ECO ?=
+# of rtl/ and tb/, so that rtl/ still builds the frozen database, and
+# eco/$(ECO).py, which writes its gates for the layout's spare cells).
+# Release 1.3.1 is the ECO end_bins on release 1.3; with ECO set empty these
+# rules are left out and the top is released as it is.
+ECO ?= end_bins
 ifneq ($(ECO),)
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -432,11 +433,15 @@ $(ECO_COMPARE)/report.json: $(ECO_SYNTH) $(BUILD)/$(TOP)/synth/$(TOP).v scripts/
 	  BLACKBOXES="$(BLACKBOXES_$(TOP))" CLOCKS="$(EQUIV_CLOCKS_$(TOP))" THREADS=$(THREADS) \
 	  REPORT=$@ tools/eco_compare.sh
 
-# the cones of those registers, as a patch on the routed top's netlist
-$(ECO_BUILD)/patch.tsv: $(ECO_COMPARE)/report.json $(BUILD)/$(TOP)/final/$(TOP).def
+# The cones of those registers, as a patch on the routed top's netlist,
+# rebuilt from the kinds of spare gate that the level holds
+spare_gates = $(shell echo 'source flow/$(1)/settings.tcl; puts [join [lsearch -all -inline -not [dict keys $$spare_group] *sdf*] ,]' | tclsh)
+SPARE_GATES_$(TOP) := $(call spare_gates,$(TOP))
+$(ECO_BUILD)/patch.tsv: $(ECO_COMPARE)/report.json $(BUILD)/$(TOP)/final/$(TOP).def eco/$(ECO).py scripts/eco_cones.py
 	@echo "$(ECO): patch"
-	@$(ECO_CONES) patch --routed $(BUILD)/$(TOP)/final/$(TOP).v --new $(ECO_SYNTH) \
-	  --differences $< --prefix $(ECO) --patch $@ --report $(ECO_BUILD)/patch.rpt > /dev/null
+	@python3 eco/$(ECO).py --liberty $(STDCELL_LIB_slow) --routed $(BUILD)/$(TOP)/final/$(TOP).v \
+	  --partition rtl/$(PARTITION).sv --spare-cells $(SPARE_GATES_$(TOP)) --prefix $(ECO) \
+	  --patch $@ --report $(ECO_BUILD)/patch.rpt > /dev/null
 
 # The ECO stage on the routed top, then the finish stage on its database.
 ECO_STAGE_ENV = $(call stage_env,$(TOP),eco,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) \
@@ -479,7 +484,7 @@ $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).def scripts/merge_gds.p
 $(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/patch.tsv scripts/eco_picture.py
 	@echo "$(ECO): pictures"
 	@$(PYTHON_KLAYOUT) scripts/eco_picture.py --gds $< --def $(ECO_BUILD)/final/$(TOP).def \
-	  --patch $(ECO_BUILD)/patch.tsv --picture $@ --detail $(ECO_BUILD)/final/$(TOP)_cells.png \
+	  --used $(ECO_BUILD)/reports/eco.rpt --picture $@ --detail $(ECO_BUILD)/final/$(TOP)_cells.png \
 	  > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
 
 # Views of the ECO'd top, one session for each mode and corner as for the

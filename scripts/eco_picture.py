@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Pictures of an ECO'd level from its GDS: the whole die and the area
-around the patch's cells, with each new cell marked by a red frame."""
+around the spare cells that the ECO used, each marked by a red frame."""
 
 import argparse
 import re
@@ -33,16 +33,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--used", required=True, help="the ECO stage's report, which lists the spares used")
     parser.add_argument("--picture", required=True)
     parser.add_argument("--detail", required=True)
     arguments = parser.parse_args()
 
-    names = []
-    for line in open(arguments.patch):
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] in ("register", "cell"):
-            names.append(fields[1])
+    names = re.findall(r"^\s+(spare_\S+)\s+sg13g2_\S+\s+for ", open(arguments.used).read(), re.M)
+    if not names:
+        raise SystemExit(f"{arguments.used} lists no spare used")
     places = cell_boxes(arguments.def_path, names)
 
     layout = db.Layout()
