@@ -90,7 +90,8 @@
       "+test=registers",
       "+test=deep",
       "+test=skip_multiple",
-      "+test=skip_resets"
+      "+test=skip_resets",
+      "+test=end_bins"
     ]
   },
   "spec": "doc/plan.rst",

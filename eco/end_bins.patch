@@ -112,6 +112,19 @@ diff -ruN a/rtl/triple_pipeline.sv b/rtl/triple_pipeline.sv
 diff -ruN a/tb/cp_bench_pkg.sv b/tb/cp_bench_pkg.sv
 --- a/tb/cp_bench_pkg.sv
 +++ b/tb/cp_bench_pkg.sv
+@@ -958,10 +958,10 @@
+     endtask
+ 
+     task axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+-                  input int response_delay = 0);
++                  input int response_delay = 0, input bit immediate = 0);
+       int steps;
+       axi_lock.get(1);
+-      aclk_step();
++      if (!immediate) aclk_step();
+       axi_araddr = address;
+       axi_arvalid = 1'b1;
+       steps = 0;
 @@ -1128,6 +1128,7 @@
          bit [63:0] mask;
          expected = group[0].word(group.size() > 1);
@@ -137,6 +150,373 @@ diff -ruN a/tb/cp_bench_pkg.sv b/tb/cp_bench_pkg.sv
          write_ok(REG_CONTROL, 32'd0);
          write_time_offset(20'h5_A5A5);
          expect_read(REG_TIME_OFFSET, 32'h0005_A5A5, '1, OKAY, "TIME_OFFSET read-back");
+@@ -2939,6 +2941,7 @@
+     task write_control(logic [31:0] value);
+       write_ok(REG_CONTROL, value);
+       model.set_skip_multiple(bvalid_rise - 2, bvalid_rise - 2, value[2]);
++      model.set_end_bins(bvalid_rise - 2, bvalid_rise - 2, value[3]);
+       model.set_histogram_enable(ct_now(), value[0]);
+     endtask
+ 
+@@ -3039,6 +3042,7 @@
+       write_ok(REG_CONTROL, value | 32'd2);
+       model.core_reset_end(ct_now());
+       model.set_skip_multiple(first, bvalid_rise, value[2]);
++      model.set_end_bins(first, bvalid_rise, value[3]);
+     endtask
+ 
+     // rst_n in traffic; the links go quiet and the model starts anew
+@@ -3192,6 +3196,342 @@
+     endtask
+ 
+     ////////////////////////////////////////////////////////////////////////
++    // out-of-range lifetimes in the end bins
++
++    // the special geometry's triple, its partner 10 fine units ahead of the anchor
++    function triple_record special_record(int anchor_crystal, int partner_crystal, longint dt_prompt);
++      triple_record t;
++      t = new;
++      t.anchor = new;
++      t.partner = new;
++      t.prompt = new;
++      t.anchor.time_fine = 1 << 20;
++      t.partner.time_fine = t.anchor.time_fine - 10;
++      t.prompt.time_fine = t.anchor.time_fine + dt_prompt;
++      t.anchor.x = model.crystal(0, anchor_crystal).x;
++      t.anchor.y = model.crystal(0, anchor_crystal).y;
++      t.anchor.z = model.crystal(0, anchor_crystal).z;
++      t.partner.x = model.crystal(0, partner_crystal).x;
++      t.partner.y = model.crystal(0, partner_crystal).y;
++      t.partner.z = model.crystal(0, partner_crystal).z;
++      t.prompt.x = model.crystal(0, CRYSTAL_PROMPT).x;
++      t.prompt.y = model.crystal(0, CRYSTAL_PROMPT).y;
++      t.prompt.z = model.crystal(0, CRYSTAL_PROMPT).z;
++      emission(t, model.settings);
++      return t;
++    endfunction
++
++    // prompt offset for a bin before CONTROL[3], which may lie outside 0 to 31
++    function int end_offset(int anchor_crystal, int partner_crystal, longint wanted_bin);
++      triple_record t;
++      int offset;
++      t = special_record(anchor_crystal, partner_crystal, 0);
++      offset = int'(t.lifetime - model.settings.lifetime_origin - (wanted_bin <<< model.settings.bin_shift))
++               - (1 << model.settings.bin_shift) / 2;
++      t = special_record(anchor_crystal, partner_crystal, offset);
++      if (t.plain_bin != wanted_bin || offset + 6 > model.settings.prompt_window || -offset > model.settings.prompt_window)
++        fail($sformatf("end-bin case: no prompt offset puts crystals %0d and %0d in bin %0d", anchor_crystal,
++                       partner_crystal, wanted_bin));
++      return offset;
++    endfunction
++
++    // One triple on a tick of the case, anchored in the sectors in turn, with
++    // a second prompt 6 fine units later when it is to be a multiple. The
++    // singles may come early, as in the skip cases.
++    function void end_triple(int label, int tick, int anchor_crystal, int partner_crystal, int offset, bit multiple);
++      int anchor_sector;
++      anchor_sector = tick % 4;
++      void'(case_add(anchor_sector, anchor_crystal, 1024 * tick + 40, KIND_511, -14, label, 38));
++      void'(case_add((anchor_sector + 2) % 4, partner_crystal, 1024 * tick + 30, KIND_511, -14, label, 38));
++      void'(case_add((anchor_sector + 1) % 4, CRYSTAL_PROMPT, 1024 * tick + 40 + offset, KIND_PROMPT, -14, label, 38));
++      if (multiple)
++        void'(case_add((anchor_sector + 3) % 4, CRYSTAL_PROMPT, 1024 * tick + 46 + offset, KIND_PROMPT, -14, label,
++                       38));
++    endfunction
++
++    // Sends a case and counts its triples by what CONTROL[3] made of them.
++    // The counts are those that the case is built for, so that a wrong
++    // placement of the stimulus shows as such.
++    task end_case(string name, int label, int count, int given_end, int outside);
++      triple_record found [$];
++      longint base;
++      int ends;
++      int out;
++      run_case(1, base);
++      settle_case(base, count);
++      expect_case(name, label, count, 0);
++      void'(model.count_labelled(label, found));
++      ends = 0;
++      out = 0;
++      foreach (found[i]) begin
++        if (found[i].in_range && !found[i].plain_in_range) ends++;
++        if (!found[i].in_range) out++;
++      end
++      if (ends != given_end || out != outside)
++        fail($sformatf("case %s: the model gives %0d end bins and %0d outside, the case is built for %0d and %0d", name,
++                       ends, out, given_end, outside));
++    endtask
++
++    task write_origin(int origin, int shift);
++      model.settings.lifetime_origin = origin;
++      model.settings.bin_shift = shift;
++      write_ok(REG_LIFETIME_ORIGIN, {16'd0, 16'(origin)});
++      write_ok(REG_BIN_SHIFT, 32'(shift));
++    endtask
++
++    // moves the voxels of the special geometry along x, so that each part
++    // of the run counts into bins of its own
++    task write_grid_x(int x);
++      model.settings.grid_x = x;
++      write_top_settings();
++    endtask
++
++    // Bins just outside, far outside, and at the ends of the 17-bit
++    // difference from LIFETIME_ORIGIN, on voxels in and out of the grid. The
++    // special geometry (anchor 500) has its voxel in the grid, as has 504,
++    // while that of 506 lies below the grid in y and that of 508 above it in z.
++    task end_ranges(int label, int origin, bit ends_on);
++      int anchors [4];
++      int partners [4];
++      int wanted [4];
++      int given;
++      anchors = '{CRYSTAL_ANCHOR, 504, 506, 508};
++      partners = '{CRYSTAL_PARTNER, 505, 507, 509};
++      given = ends_on ? 1 : 0;
++
++      // bins -2, -1, 0, 31, 32 and 33 and one inside
++      wanted = '{-1, 32, -2, 33};
++      for (int i = 0; i < 4; i++) begin
++        end_triple(label, 3 * i, anchors[i], partners[i], end_offset(anchors[i], partners[i], wanted[i]), 0);
++        end_triple(label, 3 * i + 1, anchors[i], partners[i], end_offset(anchors[i], partners[i], wanted[(i + 1) % 4]), 0);
++        end_triple(label, 3 * i + 2, anchors[i], partners[i], end_offset(anchors[i], partners[i], i < 2 ? 31 * i : 7), 0);
++      end
++      end_case("bins next to the range", label, 12, 4 * given, 6 + 4 * (1 - given));
++
++      // far below and far above
++      write_origin(origin + 3000, 2);
++      for (int i = 0; i < 4; i++) end_triple(label + 1, i, anchors[i], partners[i], 0, 0);
++      end_case("bins far below the range", label + 1, 4, 2 * given, 2 + 2 * (1 - given));
++      write_origin(origin - 3000, 2);
++      for (int i = 0; i < 4; i++) end_triple(label + 2, i, anchors[i], partners[i], 0, 0);
++      end_case("bins far above the range", label + 2, 4, 2 * given, 2 + 2 * (1 - given));
++
++      // Differences of about -32,768 and +32,768 from the origin: the sign
++      // is bit 16 of the difference, and bit 15 is set at both ends.
++      write_origin(32767, 0);
++      for (int i = 0; i < 4; i++) end_triple(label + 3, i, anchors[i], partners[i], 0, 0);
++      end_case("lifetime 32,767 below the origin", label + 3, 4, 2 * given, 2 + 2 * (1 - given));
++      write_origin(-32768, 0);
++      for (int i = 0; i < 4; i++) end_triple(label + 4, i, anchors[i], partners[i], 0, 0);
++      end_case("lifetime 32,768 above the origin", label + 4, 4, 2 * given, 2 + 2 * (1 - given));
++      write_origin(origin, 2);
++    endtask
++
++    // Ten triples on consecutive ticks leave the emission unit in
++    // consecutive cycles, their bins below and above the range in turn, and
++    // CONTROL is written so that it changes while they leave. The model
++    // decides each by the cycle before its read cycle for CONTROL[3], and by
++    // its read cycle for CONTROL[2].
++    task end_in_flight(int label, logic [31:0] before_value, logic [31:0] value, bit multiple, int shift);
++      int offsets [2];
++      int earlier;
++      int later;
++      bit at_split;
++      longint base;
++      longint call;
++      longint latency;
++      longint change;
++      triple_record found [$];
++      offsets[0] = end_offset(CRYSTAL_ANCHOR, CRYSTAL_PARTNER, -1);
++      offsets[1] = end_offset(CRYSTAL_ANCHOR, CRYSTAL_PARTNER, 32);
++      for (int i = 0; i < 10; i++)
++        end_triple(label, i, CRYSTAL_ANCHOR, CRYSTAL_PARTNER, (i % 2 == 0) ? offsets[0] + i / 2 : offsets[1] - i / 2,
++                   multiple);
++      run_case(1, base);
++
++      // the current value again times the write
++      call = ct_now();
++      write_control(before_value);
++      latency = bvalid_rise - call;
++      wait_until_ct(base + EVAL_DELAY + TRIPLE_PATH + 5 + shift + 2 - latency);
++      write_control(value);
++      change = bvalid_rise - 2;
++      settle_case(base, 10);
++      expect_case("out-of-range triples in flight", label, 10, multiple ? 10 : 0);
++
++      void'(model.count_labelled(label, found));
++      earlier = 0;
++      later = 0;
++      at_split = 0;
++      foreach (found[i]) begin
++        if (model.histogram_cycle(found[i]) - 1 < change) earlier++;
++        else later++;
++        if (model.histogram_cycle(found[i]) == change) at_split = 1;
++      end
++      if (earlier < 2 || later < 2 || !at_split)
++        fail($sformatf("end-bin case: CONTROL changed at core time %0d, with %0d triples forming their bins before and %0d after%s",
++                       change & 20'hFFFFF, earlier, later, at_split ? "" : ", none read in that cycle"));
++      note($sformatf("CONTROL 0x%0h to 0x%0h: %0d triples formed their bins before the change and %0d from it on",
++                     before_value, value, earlier, later));
++    endtask
++
++    // triples of the current traffic by what their bins and voxels are
++    function void end_traffic_classes(int first, string when, bit need_outside);
++      int below;
++      int above;
++      int outside;
++      below = 0;
++      above = 0;
++      outside = 0;
++      for (int i = first; i < model.triples.size(); i++) begin
++        if (!model.triples[i].voxel_inside) outside++;
++        else if (model.triples[i].plain_bin < 0) below++;
++        else if (model.triples[i].plain_bin > 31) above++;
++      end
++      note($sformatf("%s: %0d triples below the bins, %0d above, %0d with the voxel outside", when, below, above,
++                     outside));
++      if (below == 0 || above == 0 || (need_outside && outside == 0)) fail($sformatf("stimulus: a kind of out-of-range triple is missing %s",
++                                                                   when));
++    endfunction
++
++    task expect_control_now(logic [31:0] expected, string what);
++      logic [31:0] data;
++      logic [1:0] response;
++      axi_read(REG_CONTROL, data, response, 0, 1);
++      if (response !== OKAY || data !== expected)
++        fail($sformatf("CONTROL in the first cycle after %s: 0x%08h, response %0d, expected 0x%08h", what, data, response,
++                       expected));
++    endtask
++
++    task run_end_bins();
++      triple_record probe;
++      int origin;
++      int first_triple;
++      watchdog_cycles = 80000;
++      model = new;
++      choose_settings(61, 123, 0, 2, -64, 4);
++      model.settings.grid_y = -50;
++      model.settings.grid_z = -100;
++      bring_up(16, 1, 1, 1);
++
++      // The special geometry's lifetime with the prompt on the anchor lies
++      // in bin 16, so the prompt window reaches bins -14 to 46.
++      probe = special_record(CRYSTAL_ANCHOR, CRYSTAL_PARTNER, 0);
++      origin = int'(probe.lifetime) - 64;
++      write_origin(origin, 2);
++
++      // the bit reads back alone and with the others
++      write_control(32'h8);
++      expect_read(REG_CONTROL, 32'h8, '1, OKAY, "CONTROL with the end bins alone");
++      write_control(32'h9);
++      expect_read(REG_CONTROL, 32'h9, '1, OKAY, "CONTROL with the end bins");
++
++      // out-of-range bins with the bit set, then clear as release 1.3
++      end_ranges(900, origin, 1);
++      check_top_counters("after the end bins");
++      write_grid_x(-48);
++      write_control(32'h1);
++      end_ranges(905, origin, 0);
++      check_top_counters("after the bins out of range");
++
++      // back-to-back hits on one end bin, then both end bins past saturation
++      write_grid_x(-80);
++      write_control(32'h9);
++      for (int i = 0; i < 8; i++)
++        end_triple(910, i, CRYSTAL_ANCHOR, CRYSTAL_PARTNER, end_offset(CRYSTAL_ANCHOR, CRYSTAL_PARTNER, -1 - i % 3), 0);
++      end_case("back to back below the range", 910, 8, 8, 0);
++      for (int i = 0; i < 8; i++)
++        end_triple(911, i, CRYSTAL_ANCHOR, CRYSTAL_PARTNER, end_offset(CRYSTAL_ANCHOR, CRYSTAL_PARTNER, 32 + i % 3), 0);
++      end_case("back to back above the range", 911, 8, 8, 0);
++      probe = special_record(504, 505, 0);
++      preset_word(probe.voxel_number * 8, {16'd1003, 16'd1002, 16'd1001, 16'(65535 - 4)});
++      preset_word(probe.voxel_number * 8 + 7, {16'(65535 - 3), 16'd1006, 16'd1005, 16'd1004});
++      for (int i = 0; i < 12; i++)
++        end_triple(912, i, 504, 505, end_offset(504, 505, (i % 2 == 0) ? -1 : 32), 0);
++      end_case("end bins past saturation", 912, 12, 12, 0);
++
++      // the bit written while out-of-range triples leave, with CONTROL[2]
++      // too for multiples
++      write_grid_x(-96);
++      end_in_flight(913, 32'h1, 32'h9, 0, 0);
++      end_in_flight(914, 32'h9, 32'h1, 0, 1);
++      end_in_flight(915, 32'hD, 32'h1, 1, 0);
++      end_in_flight(916, 32'h1, 32'hD, 1, 1);
++      check_all_counters("after the end-bin cases");
++      start_drain(1);
++      finish_drain();
++      compare_histogram("drain after the end-bin cases");
++      model.histogram_cleared();
++
++      // Traffic whose lifetimes spread past both ends of the bins, and whose
++      // emission points spread past the grid. Each reset alone, with the bit
++      // set, and an access at once after it.
++      choose_settings(61, 123, -40, 2, -128, 5);
++      write_top_settings();
++      event_per_mille = 60;
++      share_511_per_mille = 500;
++      reject_per_mille = 10;
++      far_late_per_mille = 300;
++      gap_per_mille = 0;
++      first_triple = model.triples.size();
++      write_control(32'h9);
++      start_traffic();
++      wait_cycles(500);
++      note("core soft reset with the bit kept");
++      soft_reset_control(32'h9);
++      expect_control_now(32'h9, "a core soft reset");
++      wait_cycles(500);
++      note("core soft reset with the bit cleared, set again at once");
++      soft_reset_control(32'h1);
++      begin
++        logic [1:0] response;
++        axi_write(REG_CONTROL, 32'h9, response, 4'hF, 0, 0, 1);
++        if (response !== OKAY) fail("CONTROL write right after a core soft reset: not OKAY");
++        model.set_skip_multiple(bvalid_rise - 2, bvalid_rise - 2, 0);
++        model.set_end_bins(bvalid_rise - 2, bvalid_rise - 2, 1);
++      end
++      expect_read(REG_CONTROL, 32'h9, '1, OKAY, "CONTROL written right after a core soft reset");
++      wait_cycles(500);
++      note("sector 1 soft reset");
++      soft_reset_sector(1);
++      expect_read(REG_CONTROL, 32'h9, '1, OKAY, "CONTROL after a sector soft reset");
++      wait_cycles(400);
++      note("sector 3 disabled and enabled");
++      disable_sector(3, 300);
++      expect_read(REG_CONTROL, 32'h9, '1, OKAY, "CONTROL after a sector disable");
++      wait_cycles(400);
++      note("link 0 down with its clock running");
++      link_reset_running(0, 300);
++      expect_read(REG_CONTROL, 32'h9, '1, OKAY, "CONTROL after a link drop");
++      wait_cycles(500);
++      stop_traffic();
++      end_traffic_classes(first_triple, "in traffic with the end bins", 1);
++      check_all_counters("after the resets with the end bins");
++      start_drain(1);
++      finish_drain();
++      compare_histogram("drain after the resets with the end bins");
++
++      // rst_n clears the bit, so the same traffic counts outside again
++      note("rst_n in traffic");
++      reset_in_traffic(500);
++      choose_settings(61, 123, -40, 2, -128, 5);
++      release_reset();
++      expect_control_now(32'h0, "rst_n");
++      model_ready = 1;
++      model.start_time(ct_now());
++      write_top_settings();
++      for (int k = 0; k < 4; k++) write_windows(k);
++      enable_sectors(4'hF);
++      program_crystals(8, 0);
++      model.start_time(ct_now());
++      start_traffic();
++      wait_cycles(800);
++      stop_traffic();
++      end_traffic_classes(0, "after rst_n", 0);
++      check_all_counters("after rst_n with the bit clear");
++    endtask
++
++    ////////////////////////////////////////////////////////////////////////
+     // main
+ 
+     function new(virtual cp_bench_if bench_if);
+@@ -3274,6 +3614,7 @@
+           "deep": run_deep();
+           "skip_multiple": run_skip_multiple();
+           "skip_resets": run_skip_resets();
++          "end_bins": run_end_bins();
+           default: fail($sformatf("unknown run %s", test_name));
+         endcase
+         wait_cycles(20);
 diff -ruN a/tb/cp_model_pkg.sv b/tb/cp_model_pkg.sv
 --- a/tb/cp_model_pkg.sv
 +++ b/tb/cp_model_pkg.sv
