@@ -109,6 +109,79 @@ diff -ruN a/rtl/triple_pipeline.sv b/rtl/triple_pipeline.sv
      .out_valid(finished_valid),
      .out_sector(finished_sector),
      .out_prompt_sector(finished_prompt_sector),
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -120,8 +120,33 @@
+                    once more, after which ``CONTROL`` reads 0 and multiples are
+                    histogrammed again. Each stretch ends with the counters and a clearing
+                    drain checked against the model.
++``end_bins``       ``CONTROL[3]`` reads back alone and with the other bits. With the bit
++                   set and then clear, triples of the special geometries with bins -2,
++                   -1, 0, 31, 32 and 33, about 740 bins below and above the range, and
++                   with ``LIFETIME_ORIGIN`` at 32,767 and -32,768 and ``BIN_SHIFT`` 0,
++                   which puts the lifetime about 32,740 below and 32,790 above the
++                   origin (near the ends of the 17-bit difference, where bit 15 is set
++                   on both sides). Each from two geometries whose voxels lie in the
++                   grid and two whose voxels lie outside it. Eight hits in consecutive
++                   cycles on each end bin of one voxel, and both end bins of another
++                   taken past 65,535 from presets. The bit written each way while ten
++                   out-of-range triples leave the emission-time unit one per cycle, each
++                   decided by the cycle before its read cycle, and both ``CONTROL[2]``
++                   and ``CONTROL[3]`` written while ten out-of-range multiples leave:
++                   when both are cleared, only the multiple read two cycles before
++                   ``axi_bvalid`` rises is histogrammed. Then traffic whose lifetimes
++                   and emission points spread past the bins and the grid, with the bit
++                   set, through each reset alone: a core soft reset that keeps the bit
++                   (``CONTROL`` read in the first cycle after it), one that clears it
++                   (set again by a write in the first cycle after it), a sector soft
++                   reset, a sector disable and a link drop, each followed by a
++                   ``CONTROL`` read. ``rst_n`` in traffic last: ``CONTROL`` reads 0 in the
++                   first cycle after it, and out-of-range triples count outside again.
+ =================  ==========================================================================
+ 
++Release 1.3.1 gives ``CONTROL[3]`` a function, so the ``registers`` run's write of
++32'hFFFF_FFFD now sets it, and the read-back expects 32'hD.
++
+ Timing at the pins
+ ==================
+ 
+@@ -161,7 +186,7 @@
+ reset are optional, and counters and histogram bins are then checked as
+ ranges.
+ 
+-The cases of the skip runs put a triple on every tick, which takes about one
++The cases of the skip and end-bins runs put a triple on every tick, which takes about one
+ single per tick from every link, so they also send singles up to 14 cycles
+ early.
+ 
+@@ -183,9 +208,10 @@
+ - ``COUNT_OUTSIDE`` and ``COUNT_MULTIPLE`` count every finished triple, sent
+   or not. ``COUNT_OUTSIDE`` counts whether or not the histogram is enabled.
+ - The bin field of a triple is compared only when bit 12 is set.
+-- A ``CONTROL`` write that requests a core soft reset may change bit 2 in
+-  any cycle of the access, so a multiple read in that span may be
+-  histogrammed or not.
++- A ``CONTROL`` write that requests a core soft reset may change bits 2 and
++  3 in any cycle of the access, so a multiple read in that span may be
++  histogrammed or not, and a triple whose bin is formed in it may be given
++  an end bin or not. Such a triple's bits 17 to 12 are not compared.
+ - With three or more triples on one release cycle, the first by anchor sector
+   and then by evaluation order is sent, and the others count in
+   ``COUNT_SHARED``.
+@@ -193,3 +219,12 @@
+   ``link_up`` falls (or before a block) may be lost or kept, so the link is
+   left idle for 16 edges before the single that the drop cuts, and for 20
+   cycles before a soft reset or disable.
++
++Faults of the end bins
++======================
++
++Twelve broken copies of the patched RTL stand for the ways the end bins can
++go wrong, and each must fail a run of this bench. They are made by
++``tests/cases/make_end_bins_cases`` and run by ``scripts/run_end_bins_faults``
++(*Checks beside sign-off*, section End-bins faults). Every one fails ``end_bins``,
++and the two that break the read-back or the write also fail ``registers``.
 diff -ruN a/tb/cp_bench_pkg.sv b/tb/cp_bench_pkg.sv
 --- a/tb/cp_bench_pkg.sv
 +++ b/tb/cp_bench_pkg.sv
@@ -294,10 +367,10 @@ diff -ruN a/tb/cp_bench_pkg.sv b/tb/cp_bench_pkg.sv
 +      // is bit 16 of the difference, and bit 15 is set at both ends.
 +      write_origin(32767, 0);
 +      for (int i = 0; i < 4; i++) end_triple(label + 3, i, anchors[i], partners[i], 0, 0);
-+      end_case("lifetime 32,767 below the origin", label + 3, 4, 2 * given, 2 + 2 * (1 - given));
++      end_case("origin 32,767", label + 3, 4, 2 * given, 2 + 2 * (1 - given));
 +      write_origin(-32768, 0);
 +      for (int i = 0; i < 4; i++) end_triple(label + 4, i, anchors[i], partners[i], 0, 0);
-+      end_case("lifetime 32,768 above the origin", label + 4, 4, 2 * given, 2 + 2 * (1 - given));
++      end_case("origin -32,768", label + 4, 4, 2 * given, 2 + 2 * (1 - given));
 +      write_origin(origin, 2);
 +    endtask
 +
