@@ -5,6 +5,11 @@ design = "designs/coincidence_processor_end_bins.json"
 [vars]
 views = "build/sector/views"
 
+[files]
+synth = "build/end_bins/synth/coincidence_processor.v"
+def = "build/end_bins/final/coincidence_processor.def"
+gds = "build/end_bins/final/coincidence_processor.gds"
+
 # the kit's own technology LEF, which the layout is built on
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
@@ -126,3 +131,35 @@ extra_rules = false
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "word-aligned 32-bit registers; the byte offset bits are ignored"
+
+# Release 1.3.1 is a metal-only change of release 1.3's routed top: the
+# patch's gates and register are spare cells of that layout, rewired, so
+# every cell keeps its place and size, the clock tree and the chains stay,
+# and only Metal1 to Metal5 and their vias change. TopMetal1 and TopMetal2
+# carry the grid, and they and their vias are held.
+[frozen]
+start = "build/coincidence_processor/final/coincidence_processor.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The patch uses 17 spares and touches 47 nets; the router may move some
+# neighbours aside, up to about as many again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
