@@ -2,6 +2,7 @@
 """Antenna ratios of an SG13G2 layout, each metal judged on the wiring that exists while it is etched."""
 
 import argparse
+import re
 import os
 import sys
 import tempfile
@@ -287,6 +288,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--show-above", type=float, metavar="RATIO",
                         help="also list unprotected nets within the limit but above this ratio")
+    parser.add_argument("--goal", type=float, metavar="RATIO",
+                        help="also fail when the highest unprotected metal ratio lies above this")
     args = parser.parse_args()
 
     # exit 1 on a ratio over a limit, 2 when the check cannot run
@@ -301,6 +304,15 @@ def main():
     if count:
         print(f"FAIL: {summary}")
         return 1
+    if args.goal is not None:
+        highest = re.search(r"highest unprotected metal ratio ([\d.]+)", summary)
+        if not highest:
+            print(f"antenna check failed to run: no highest ratio in '{summary}'")
+            return 2
+        if float(highest.group(1)) > args.goal:
+            print(f"FAIL: {summary}, above the goal of {args.goal:.0f}")
+            return 1
+        summary += f", goal {args.goal:.0f}"
     print(f"PASS: {summary}")
     return 0
 

@@ -131,7 +131,10 @@ proc group_endpoints {side group} {
   return $found
 }
 
-# setup, hold, recovery and removal
+# Setup, hold, recovery and removal. Hold is held to the release's goal
+# of 30 ps in hand, as the partitions' hold inside the whole block reads a
+# few picoseconds worse than alone.
+set hold_goal [expr {[info exists ::env(HOLD_GOAL)] ? $::env(HOLD_GOAL) : 0.030}]
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {net} \
   -digits 3 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {net} \
@@ -151,7 +154,12 @@ foreach {side data_check reset_check} {max setup recovery min hold removal} {
     }
   }
   lassign $data slack endpoint group
-  result [expr {$slack >= 0}] "$data_check $mode $corner: worst slack [ns $slack] ns at $endpoint ($group)"
+  if {$data_check eq "hold"} {
+    result [expr {$slack >= $hold_goal}] \
+      "$data_check $mode $corner: worst slack [ns $slack] ns at $endpoint ($group), goal [ns $hold_goal] ns"
+  } else {
+    result [expr {$slack >= 0}] "$data_check $mode $corner: worst slack [ns $slack] ns at $endpoint ($group)"
+  }
   if {$reset ne ""} {
     lassign $reset slack endpoint
     result [expr {$slack >= 0}] "$reset_check $mode $corner: worst slack [ns $slack] ns at $endpoint"
