@@ -180,9 +180,10 @@ release 1.3 did. Bits 17 to 13 of ``triple_data`` carry no meaning while
 bit 12 is clear.
 
 Bin 0 lies in bank 0 and bin 31 in bank 3, so while the bit is set the
-lifetimes beyond the range load only those two banks. Where most lifetimes
-fall beyond the range, one bank can take every request, and a burst above
-one request every two cycles is counted in ``COUNT_HIST_DROP``.
+lifetimes beyond the range load only those two banks. Requests for one
+word merge in the bank's queue, but where most lifetimes fall beyond the
+range and the voxels differ, one bank can take every request, and a burst
+above one request every two cycles can be counted in ``COUNT_HIST_DROP``.
 
 Software that writes ones to unused bits of ``CONTROL`` (release 1.0's
 register test wrote 32'hFFFF_FFFD) now also sets the bit, which reads back 1.
