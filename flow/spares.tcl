@@ -47,6 +47,16 @@ proc nearest {point centres} {
   return [list $best $best_distance]
 }
 
+# A flop goes into every few groups only, beside the register of its clock
+# nearest to the group, so that it joins a leaf of the tree among registers.
+# With a flop in each of the partition's 30 groups the tree builder
+# rebalanced the whole tree (150 clock cells more) and the workload drew
+# 0.7 mW more.
+proc nearest_point {point points} {
+  lassign [nearest $point $points] index distance
+  return [list [lindex $points $index] $distance]
+}
+
 proc cluster_centres {points count} {
   set points [lsort -integer -index 0 $points]
   set per_part [expr {double([llength $points]) / $count}]
@@ -173,6 +183,7 @@ foreach pair [lsort -integer -decreasing -index 0 [lsort -index 1 -integer $pair
 
 set spare_count 0
 set tie_count 0
+set flop_points [dict create]
 dict for {clock group_centres} $centres_of {
   set clock_net [clock_root_net [dict get $spare_clock_roots $clock]]
   set group 0
@@ -182,8 +193,17 @@ dict for {clock group_centres} $centres_of {
     set index 0
     foreach {cell count} $spare_group {
       for {set copy 0} {$copy < $count} {incr copy} {
+        if {[string match sg13g2_sdf* $cell] && $group % $spare_flop_every != 0} {
+          continue
+        }
         set inst [odb::dbInst_create $block [master $cell] [format "%s_%02d" $prefix $index]]
-        place_at $inst $centre
+        if {[$inst findITerm CLK] ne "NULL"} {
+          set point [lindex [nearest_point $centre [dict get $flops_of $clock]] 0]
+          place_at $inst $point
+          dict lappend flop_points $clock $point
+        } else {
+          place_at $inst $centre
+        }
         incr index
         incr spare_count
         foreach iterm [$inst getITerms] {
@@ -260,10 +280,10 @@ foreach inst [$block getInsts] {
 
 # farthest register of each clock from a spare flop of that clock
 set flop_reach [dict create]
-dict for {clock group_centres} $centres_of {
+dict for {clock points} $flop_points {
   set reach 0
   foreach point [dict get $flops_of $clock] {
-    set reach [expr {max($reach, [lindex [nearest $point $group_centres] 1])}]
+    set reach [expr {max($reach, [lindex [nearest $point $points] 1])}]
   }
   dict set flop_reach $clock [microns $reach]
 }

@@ -35,11 +35,12 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # placement
 set placement_density 0.55
 
-# Spare cells: a group holds a fix of release 1.1's size (16 cells and a
-# register) with a choice of gates, and the groups of each clock follow
-# its registers
+# Spare cells: a group holds a fix of release 1.1's size (16 cells) with a
+# choice of gates, and the groups of each clock follow its registers
 set spare_group {sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
   sg13g2_mux2_1 2 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 1}
+# one scan flop with reset in every third group
+set spare_flop_every 3
 set spare_groups {sclk 8 cclk 22}
 set spare_clock_roots {sclk {port sclk} cclk {port cclk}}
 
@@ -82,6 +83,8 @@ set input_port_diodes 0
 # global route
 set route_setup_margin 0.3
 set antenna_cell sg13g2_antennanp
+# the library's max_fanout, which a diode must not push a net over
+set fanout_limit 8
 # Percent below the kit's antenna limit, at global and detailed route. The
 # rule's ratios read off the layout came up to 3% above the router's own at
 # the partitions' pins, so 15% here keeps them under 90% of the limit.
