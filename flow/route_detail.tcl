@@ -49,6 +49,33 @@ if {$found > 0} {
   detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
 }
 
+# A diode is a load, so on a net already at the library's fanout limit,
+# such as a full clock leaf, it breaks the limit. Those diodes come out again
+# and their nets are mended by metal bridges alone.
+set crowded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $antenna_cell} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+  if {$loads > $fanout_limit} {
+    puts "[$inst getName] on [$net getName] would be load $loads, over the limit of $fanout_limit: removed"
+    odb::dbInst_destroy $inst
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend crowded $net
+  }
+}
+if {[llength $crowded] > 0} {
+  route_without_cells [list -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1]
+}
+
 # markers and faults of wiring that the route left
 set violations [router_violations $report_dir/route_detail_drc.rpt]
 lassign [wiring_faults] wiring rings
