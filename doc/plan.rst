@@ -580,6 +580,76 @@ partition is the window: 24 entries of about 930 cells (an insertion
 compare, expiry, four compare lanes and the partner lane) and six priority
 selects of 61 bits. The planned sizes are corrected to these figures.
 
+Spare cells
+===========
+
+Since release 1.3 both levels carry spare cells, so that a late fix can be
+made in the metal masks alone. A fix uses the spares as they are placed:
+its gates are rewired from their tie cells, and only the changed nets are
+routed again.
+
+The mix comes from the fixes made so far: release 1.1's change took 16
+gates and one register at the top. So a *group* holds 15 gates, about one
+such fix with some choice of gate, and a few groups near one another hold
+a fix of any likely kind:
+
+======================  =====  ====================================================
+Cell                    Count  Serves
+======================  =====  ====================================================
+``sg13g2_inv_1``        3      inversions, the cheapest delay
+``sg13g2_nand2_1``      2      AND and OR terms
+``sg13g2_nor2_1``       2      AND and OR terms
+``sg13g2_a21oi_1``      2      an AND-OR term, one more product on a sum
+``sg13g2_o21ai_1``      2      an OR-AND term, a gated write enable
+``sg13g2_mux2_1``       2      a selection, or an OR that selects its own term
+``sg13g2_buf_2``        2      a long wire, or a hold delay
+``sg13g2_sdfrbpq_1``    1      a new register with reset (every third group only)
+======================  =====  ====================================================
+
+Every gate input is tied low, at most eight to a ``sg13g2_tielo`` for the
+fanout limit, and every output is left open. The gates and ties are kept
+from sizing and removal. A spare flop has its reset tied high through a
+``sg13g2_tiehi``, its clock on the tree of its region's clock and its scan
+pins on that clock's chain, so a fix that uses it changes neither the tree
+nor the chains. The flops go into every third group only, because the tree
+builder reacts to new sinks as a whole: with a flop in each of the
+partition's 30 groups it rebalanced the tree to 801 clock cells (633
+without spares), and the workload drew 17.14 mW against 16.26 mW. With 11
+flops the tree has 642 clock cells.
+
+The groups follow the data flow. The spare stage clusters the placed logic
+of a level by k-means into as many clusters as the level has groups, and
+puts a group at each cluster's centre. Each clock's groups take the
+clusters that hold most of that clock's registers, and a group's flop sits
+beside the register of its clock nearest to the group. The partition has 8
+groups on sclk, which fall in the front end, and 22 on cclk, in the window.
+The top has 6 on aclk, which fall among the control registers, and 34 on
+cclk, over the triple path and the histogram banks' logic.
+
+=======================================  ================  ================
+Figure                                   Partition         Top
+=======================================  ================  ================
+groups on sclk or aclk, and on cclk      8 and 22          6 and 34
+spare gates and flops                    450 and 11        600 and 14
+tie cells                                131               174
+share of the level's cells               1.05% of 44,072   1.10% of 55,790
+area, ties included (um2)                5,732             7,595
+farthest cell from a group (um)          338               762
+farthest register from a spare flop      384 and 615       452 and 922
+of its clock, sclk or aclk and cclk
+(um)
+=======================================  ================  ================
+
+Every group holds every kind of gate, so the farthest cell from a group is
+the longest wire a spare gate needs. At the slow corner a partition wire of
+338 um has 701 ohm and 58.6 fF, and 16 ps of delay of its own; driven by an
+``sg13g2_inv_1`` it adds about 0.21 ns to the gate, or 0.14 ns on an
+``sg13g2_buf_2``. The top's farthest cell is a port buffer in the link
+ports' column west of the partitions, 762 um from the nearest group (1,578
+ohm and 132 fF, 79 ps of its own and about 0.5 ns on an inverter). The
+figures are the spare stage's own report at global placement, of the build
+judged in run r14.
+
 Floorplan
 =========
 
