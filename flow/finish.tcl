@@ -14,6 +14,21 @@ check_placement -verbose
 check_supplies
 
 # checks of the routed level
+# every input port's net keeps its diode through the later repairs
+if {$input_port_diodes} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[lsearch -exact $masters $antenna_cell] < 0} {
+      error "the net of input port [$port getName] has lost its diode"
+    }
+  }
+}
+
 set drc_violations [router_violations $report_dir/finish_drc.rpt]
 set antennas [check_antennas -report_file $report_dir/finish_antennas.rpt]
 lassign [wiring_faults] wiring rings

@@ -27,10 +27,17 @@ if {[llength $chains] > 0} {
 # port meets logic straight. scan_en and test_mode are held by case
 # analysis in this mode, and their nets get buffer trees only when asked.
 buffer_ports
+repair_limits $limit_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
 # Nothing drives an input port's net until the chip routes to the port,
 # but the router counts a port as a driver and leaves these nets out of its
 # antenna repair. On a level whose ports the chip joins, each input port's
-# net gets a diode next to the port's buffer.
+# net gets a diode next to the port's buffer. The diodes come after the
+# repairs, which otherwise hand a diode on to a new buffer's net with the
+# other loads (scan_en's port net lost its diode so, and read 195.7 of 200
+# on Metal5 by etch step).
 if {$input_port_diodes} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
@@ -53,9 +60,6 @@ if {$input_port_diodes} {
   }
   puts "$diodes input ports given a diode"
 }
-repair_limits $limit_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose
