@@ -9,6 +9,10 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD ?= build
+
+# Release 1.3.1 is the ECO end_bins on release 1.3's routed top. With ECO
+# set empty the ECO's rules are left out and the top is released as it is.
+ECO ?= end_bins
 PARTITION := sector
 TOP := coincidence_processor
 LEVELS := $(PARTITION) $(TOP)
@@ -375,10 +379,8 @@ release-levels: route views $(if $(ECO),eco) \
 
 # An ECO on the routed top, named by ECO (eco/$(ECO).patch, applied to a copy
 # of rtl/ and tb/, so that rtl/ still builds the frozen database, and
-# eco/$(ECO).py, which writes its gates for the layout's spare cells).
-# Release 1.3.1 is the ECO end_bins on release 1.3; with ECO set empty these
-# rules are left out and the top is released as it is.
-ECO ?= end_bins
+# eco/$(ECO).py, which writes its gates for the layout's spare cells). ECO
+# is set at the head of this file.
 ifneq ($(ECO),)
 ECO_BUILD := $(BUILD)/$(ECO)
 ECO_SOURCES := $(ECO_BUILD)/src
