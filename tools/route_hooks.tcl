@@ -72,3 +72,17 @@ proc repair_routed_antennas {cell margin bridges} {
 proc route_without_cells {route_options} {
   detailed_route {*}$route_options -bridge_antennas -no_timing
 }
+
+# Antenna repair on routed wires by metal bridges alone, to the kit's
+# limits less a margin in percent: no diode, repeater or load gate. Returns
+# the number of nets found above that.
+proc repair_antennas_by_bridges {cell margin} {
+  with_output_to_variable text {
+    repair_antennas $cell -ratio_margin $margin -jumper_only
+  }
+  puts -nonewline $text
+  if {![regexp {Found (\d+) antenna violations} $text -> count]} {
+    error "the antenna repair gave no count of nets"
+  }
+  return $count
+}
