@@ -112,9 +112,63 @@ proc patch_net {name} {
   return $net
 }
 
+# A net at the library's fanout limit gives a new load to another net of
+# its buffer tree, one that carries the same signal through buffers alone
+# and has a load to spare, the nearest to the pin.
+proc input_loads {net} {
+  return [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+}
+
+proc with_room {net iterm} {
+  if {[input_loads $net] < $::fanout_limit || [string match ${::prefix}_* [$net getName]]} {
+    return $net
+  }
+  lassign [centre_of [$iterm getInst]] x y
+  set seen [list $net]
+  set frontier [list $net]
+  set best ""
+  set best_distance inf
+  for {set hop 0} {$hop < 6 && [llength $frontier] > 0} {incr hop} {
+    set next {}
+    foreach current $frontier {
+      foreach term [$current getITerms] {
+        set inst [$term getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || [lsearch -exact $seen $other_net] >= 0} {
+            continue
+          }
+          lappend seen $other_net
+          lappend next $other_net
+          if {[input_loads $other_net] < $::fanout_limit} {
+            lassign [centre_of $inst] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$distance < $best_distance} {
+              set best $other_net
+              set best_distance $distance
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {$best eq ""} {
+    error "[$net getName] is at the fanout limit and no net of its buffer tree has room for [[$iterm getInst] getName]"
+  }
+  puts $::log "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes [$best getName], which carries [$net getName] with a load to spare"
+  return $best
+}
+
 # Moves a pin to a net. The spares and their ties are kept from the
 # repairs, so that mark is lifted for the edit and set again.
 proc rewire {iterm net} {
+  if {[$iterm isInputSignal]} {
+    set net [with_room $net $iterm]
+  }
   set inst [$iterm getInst]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -224,6 +278,25 @@ if {[dict size $placed] < [llength $gate_lines]} {
   error "[expr {[llength $gate_lines] - [dict size $placed]}] gates of the patch join nothing that is placed"
 }
 
+# Changed registers take their new data first, so that the old data nets
+# have given up those loads before the spares join them. The gates that
+# drove the old data stay, and are listed where nothing reads them any more.
+foreach line $patch_lines {
+  if {[lindex $line 0] ne "connect"} {
+    continue
+  }
+  lassign $line kind name pin net_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the patch changes $name, which the database lacks"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  rewire $iterm [patch_net $net_name]
+  set readers [llength [lmap term [$old getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+  puts $log "register $name: $pin from [$old getName] to $net_name[expr {$readers == 0 ? ", which nothing reads now" : ""}]"
+}
+
 # wiring of the taken spares
 foreach line $gate_lines {
   lassign $line kind name master_name connections
@@ -239,24 +312,6 @@ foreach line $gate_lines {
 }
 foreach {iterm net_name} $register_pins {
   rewire $iterm [patch_net $net_name]
-}
-
-# changed registers take their new data; the gates that drove the old data
-# stay, and are listed where nothing reads them any more
-foreach line $patch_lines {
-  if {[lindex $line 0] ne "connect"} {
-    continue
-  }
-  lassign $line kind name pin net_name
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "the patch changes $name, which the database lacks"
-  }
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  rewire $iterm [patch_net $net_name]
-  set readers [llength [lmap term [$old getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
-  puts $log "register $name: $pin from [$old getName] to $net_name[expr {$readers == 0 ? ", which nothing reads now" : ""}]"
 }
 
 # The changed nets lose their wires and are routed anew, up to the highest
@@ -302,6 +357,29 @@ proc antenna_share {net} {
   }
   return [list $worst $worst_pin]
 }
+# Changed nets over the margin are cured by bridges alone, the route is
+# repeated, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [antenna_share $net] share pin
+    if {$share > 1.0 - $antenna_margin / 100.0} {
+      lappend over [$net getName]
+      puts $log [format "antenna round %d: %s at %.0f%% of the limit at %s" $round [$net getName] \
+        [expr {100 * $share}] $pin]
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  repair_antennas_by_bridges $antenna_cell $antenna_margin
+  route_without_cells [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1]
+}
+
 set highest 0.0
 set highest_net ""
 foreach net [dict values $touched] {
