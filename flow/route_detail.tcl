@@ -76,6 +76,87 @@ if {[llength $crowded] > 0} {
   route_without_cells [list -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1]
 }
 
+# A net into two or more partitions runs through their pins, and the
+# router joins its wire through a pin's shape, which sign-off's antenna
+# check does not. A gate of the top on such a net can then lose its
+# driver's diffusion there: one such buffer input read 203.9 of 200 on
+# Metal5 at sign-off while the router counted it protected. Each gate of the
+# top on these nets whose ratio on a metal, as the router sums it, lies over
+# the margin gets a diode beside it.
+set limit_ratio [expr {200.0 * (1.0 - $antenna_margin / 100.0)}]
+set guarded {}
+foreach net [[ord::get_db_block] getNets] {
+  set blocks 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      incr blocks
+    }
+  }
+  if {$blocks < 2 || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= $fanout_limit} {
+    continue
+  }
+  check_antennas -verbose -net [$net getName] -report_file $report_dir/route_detail_partition_net.rpt
+  set in [open $report_dir/route_detail_partition_net.rpt]
+  set pin ""
+  set layer ""
+  set worst [dict create]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+      continue
+    }
+    if {[string match Metal* $layer] && [regexp {Cumulative area ratio:\s+([-\d.]+)} $line -> ratio]} {
+      if {![dict exists $worst $pin] || $ratio > [dict get $worst $pin]} {
+        dict set worst $pin $ratio
+      }
+    }
+  }
+  close $in
+  dict for {pin ratio} $worst {
+    set reader [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$reader ne "NULL" && ![[$reader getMaster] isBlock] && $ratio > $limit_ratio} {
+      lappend guarded $net $reader $ratio
+    }
+  }
+}
+if {[llength $guarded] > 0} {
+  global_route -start_incremental
+  set diodes {}
+  foreach {net reader ratio} $guarded {
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $antenna_cell] \
+      partition_net_diode_[llength $diodes]]
+    lappend diodes $diode
+    [$diode findITerm A] connect $net
+    set box [$reader getBBox]
+    lassign [nearest_row_point [$box xMax] [$box yMin]] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      lappend held $inst
+    }
+  }
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+  puts "[llength $diodes] gates of the top on nets into two or more partitions got a diode"
+}
+
 # markers and faults of wiring that the route left
 set violations [router_violations $report_dir/route_detail_drc.rpt]
 lassign [wiring_faults] wiring rings
