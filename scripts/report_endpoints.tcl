@@ -29,10 +29,19 @@ foreach name $::env(ENDPOINTS) {
     puts $out [format "%-56s %-6s %10s %10s" $name - absent absent]
     continue
   }
+  # A pin that no path reaches, such as a spare flop's tied data pin, is
+  # listed as untimed.
   foreach corner {slow fast} {
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner $corner] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack]
-    puts $out [format "%-56s %-6s %10.3f %10.3f" $name $corner $setup $hold]
+    set slacks {}
+    foreach side {max min} {
+      set paths [find_timing_paths -to $pin -path_delay $side -corner $corner]
+      if {[llength $paths] == 0} {
+        lappend slacks untimed
+      } else {
+        lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+      }
+    }
+    puts $out [format "%-56s %-6s %10s %10s" $name $corner {*}$slacks]
   }
 }
 close $out
