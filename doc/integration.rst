@@ -8,6 +8,49 @@ the chip top what the block needs around it and what it guarantees. All
 figures come from the release 1.2 run r13 (commit 841130d) unless another
 run is named.
 
+Release 1.3.1
+=============
+
+Release 1.3.1 adds one register bit, ``CONTROL[3]``, which keeps the
+lifetimes beyond the histogram's range in its end bins (interface
+document, *End bins*). It resets to 0, so software that writes 0 to the
+bits of ``CONTROL`` that it does not use sees release 1.3. Software that
+writes ones there now sets it, and can probe for it by writing 1 and
+reading it back. The change is a metal-only ECO on release 1.3's routed
+top, made with the spare cells that release 1.3 placed, and the chip sees
+it as follows:
+
+- Only the masks of Metal1 to Metal5 and Via1 to Via4 change. The base
+  layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release
+  1.3, and so is every cell: no cell was added, removed, moved or resized.
+- No port, pin shape, pin order, outline or supply pin changed, and the
+  abstract LEF is release 1.3's. The partition and its hand-off files are
+  release 1.3's, byte for byte.
+- Scan chains keep their ports, clocks and lengths. The new register is a
+  spare scan flop that was on chain 20 (aclk) already.
+- The top's timing models move only at the AXI ports (*Models* of run
+  r15 lists the tables).
+
+Release 1.3
+===========
+
+Release 1.3 keeps release 1.2's function, RTL, ports and registers and was
+built again from RTL to GDS with spare cells in both levels (specification,
+*Spare cells*), so that a later fix can change the metal masks alone. For
+the chip it changes the following:
+
+- The outlines, pins, sides, layers and pin order are release 1.2's.
+- Each partition holds 461 spare cells and 131 tie cells, the top 614 and
+  174. The spare flops are on the clock trees and the scan chains, so the
+  chains are longer (table under *Test*).
+- The timing models have release 1.2's arcs, with new values from the new
+  layout, and pass the model check.
+- Power on the workload is 16.3 mW in each partition and 127.8 mW for the
+  block (release 1.2: 16.3 and 126.5 mW).
+- Each gate of the top on a net into two or more partitions whose ratio by
+  the router's sums lies over the antenna margin has a diode beside it (212
+  of them), and every input port keeps its diode after the flow's repairs.
+
 Release 1.2
 ===========
 
@@ -63,9 +106,11 @@ the chip sees it as follows:
 Hand-off files
 ==============
 
-``make handoff`` builds the set in ``build/handoff/<level>/`` for the top
-(``coincidence_processor``) and for the partition (``sector``), whose
-netlist and models the top's netlist and GDS use. Before it copies
+``make handoff`` builds release 1.3.1's set in ``build/handoff/<level>/``
+for the top (``coincidence_processor``, the ECO'd top) and for the
+partition (``sector``), whose netlist and models the top's netlist and GDS
+use. ``make ECO= handoff`` builds release 1.3's set, with release 1.3's own
+top. Before it copies
 anything it holds every timing model to its routed netlist (see below),
 and afterwards it reads the constraints and models back in a plain timing
 session. ``build/handoff/MANIFEST.txt`` lists every file with its size and
@@ -202,12 +247,12 @@ on one clock:
 ==============================  ============  ==========  ===================
 Chains                          Ports         Clock       Flops per chain
 ==============================  ============  ==========  ===================
-sector k, chain 0               ``5k``        sclk<k>     549
-sector k, chains 1 to 4         ``5k+1`` to   cclk        750
+sector k, chain 0               ``5k``        sclk<k>     552
+sector k, chains 1 to 4         ``5k+1`` to   cclk        752
                                 ``5k+4``
-top, chain 20                   ``20``        aclk        295
-top, chains 21 to 31            ``21`` to     cclk        866
-                                ``31``
+top, chain 20                   ``20``        aclk        297
+top, chains 21 to 31            ``21`` to     cclk        868 (858 on
+                                ``31``                    chain 31)
 ==============================  ============  ==========  ===================
 
 aclk equals cclk in shift mode. Port numbers are bits of ``scan_in`` and

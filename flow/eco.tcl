@@ -278,6 +278,8 @@ if {[dict size $placed] < [llength $gate_lines]} {
   error "[expr {[llength $gate_lines] - [dict size $placed]}] gates of the patch join nothing that is placed"
 }
 
+set released {}
+
 # Changed registers take their new data first, so that the old data nets
 # have given up those loads before the spares join them. The gates that
 # drove the old data stay, and are listed where nothing reads them any more.
@@ -293,8 +295,8 @@ foreach line $patch_lines {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   rewire $iterm [patch_net $net_name]
-  set readers [llength [lmap term [$old getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
-  puts $log "register $name: $pin from [$old getName] to $net_name[expr {$readers == 0 ? ", which nothing reads now" : ""}]"
+  lappend released $old
+  puts $log "[$inst getName]/$pin from [$old getName] to $net_name"
 }
 
 # wiring of the taken spares
@@ -312,6 +314,14 @@ foreach line $gate_lines {
 }
 foreach {iterm net_name} $register_pins {
   rewire $iterm [patch_net $net_name]
+}
+
+# old data nets that nothing reads once the spares are wired; their
+# drivers stay in place
+foreach net [lsort -unique $released] {
+  if {[input_loads $net] == 0} {
+    puts $log "[$net getName] is read by nothing now; its driver stays"
+  }
 }
 
 # The changed nets lose their wires and are routed anew, up to the highest
