@@ -1,19 +1,19 @@
 name,figure,value
 coincidence_processor,bench_cycles,25724
 coincidence_processor,bench_singles_per_us,99.71
-coincidence_processor,cell_area_um2,1.02808e+06
+coincidence_processor,cell_area_um2,1.04317e+06
 coincidence_processor,core_area_um2,1.16e+07
 coincidence_processor,die_area_um2,1.17495e+07
 coincidence_processor,excepted_endpoints,16
 coincidence_processor,exceptions,6
-coincidence_processor,hold_slack_ns,0.034795
+coincidence_processor,hold_slack_ns,0.077826
 coincidence_processor,max_delays_ns,8
 coincidence_processor,period_ns,10
-coincidence_processor,power_mw,126.517
-coincidence_processor,setup_slack_ns,0.773628
+coincidence_processor,power_mw,127.841
+coincidence_processor,setup_slack_ns,0.855321
 coincidence_processor,synth_cells,43532
-coincidence_processor,timed_endpoints,51455
-coincidence_processor,wire_length_um,6.54566e+06
+coincidence_processor,timed_endpoints,51483
+coincidence_processor,wire_length_um,6.57906e+06
 coincidence_processor_eco1,bench_cycles,25724
 coincidence_processor_eco1,bench_singles_per_us,99.71
 coincidence_processor_eco1,cell_area_um2,1.03986e+06
@@ -29,18 +29,33 @@ coincidence_processor_eco1,setup_slack_ns,0.595118
 coincidence_processor_eco1,synth_cells,43532
 coincidence_processor_eco1,timed_endpoints,51477
 coincidence_processor_eco1,wire_length_um,6.85808e+06
+coincidence_processor_end_bins,bench_cycles,25724
+coincidence_processor_end_bins,bench_singles_per_us,99.71
+coincidence_processor_end_bins,cell_area_um2,1.04317e+06
+coincidence_processor_end_bins,core_area_um2,1.16e+07
+coincidence_processor_end_bins,die_area_um2,1.17495e+07
+coincidence_processor_end_bins,excepted_endpoints,16
+coincidence_processor_end_bins,exceptions,6
+coincidence_processor_end_bins,hold_slack_ns,0.077826
+coincidence_processor_end_bins,max_delays_ns,8
+coincidence_processor_end_bins,period_ns,10
+coincidence_processor_end_bins,power_mw,127.844
+coincidence_processor_end_bins,setup_slack_ns,0.653188
+coincidence_processor_end_bins,synth_cells,43583
+coincidence_processor_end_bins,timed_endpoints,51486
+coincidence_processor_end_bins,wire_length_um,6.58521e+06
 sector,bench_cycles,25724
 sector,bench_singles_per_us,99.71
-sector,cell_area_um2,603491
+sector,cell_area_um2,605474
 sector,core_area_um2,1.58982e+06
 sector,die_area_um2,1.63569e+06
 sector,excepted_endpoints,1630
 sector,exceptions,8
-sector,hold_slack_ns,0.079166
+sector,hold_slack_ns,0.075249
 sector,max_delays_ns,8
 sector,period_ns,10
-sector,power_mw,16.2638
-sector,setup_slack_ns,0.316268
+sector,power_mw,16.3348
+sector,setup_slack_ns,0.303721
 sector,synth_cells,35294
-sector,timed_endpoints,19028
-sector,wire_length_um,3.36453e+06
+sector,timed_endpoints,19050
+sector,wire_length_um,3.36605e+06

@@ -142,7 +142,7 @@ start = "build/coincidence_processor/final/coincidence_processor.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# The patch uses 17 spares and touches 47 nets; the router may move some
+# The patch uses 17 spares and touches 46 nets (r15: 57 rerouted); the router may move some
 # neighbours aside, up to about as many again.
 [[goal]]
 figure = "cells_added"
