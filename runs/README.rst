@@ -271,3 +271,33 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.028 million (cells)
+   * - r14
+     - aa6bed2
+     - sector
+     - release 1.3: make signoff from a clean build, SIGNOFF PASS; --release PASS
+     - +0.304
+     - 0
+     - +0.075
+     - not judged
+     - drc, lvs pass
+     - 605,474 (cells)
+   * - r14
+     - aa6bed2
+     - coincidence_processor
+     - release 1.3: SIGNOFF PASS, --release PASS; own antenna goal missed (195.8 of 180)
+     - +0.855
+     - 0
+     - +0.078
+     - not judged
+     - drc, lvs pass
+     - 1.043 million (cells)
+   * - r15
+     - aa6bed2
+     - coincidence_processor_end_bins
+     - release 1.3.1: metal-only ECO on r14's top, SIGNOFF PASS, --release PASS
+     - +0.653
+     - 0
+     - +0.078
+     - not judged
+     - drc, lvs pass
+     - 1.043 million (cells)
