@@ -5,8 +5,9 @@ Coincidence processor: integration notes
 The coincidence processor is delivered as a hard block of 4,005.60 by
 2,933.28 um that contains four hardened sector partitions. This note gives
 the chip top what the block needs around it and what it guarantees. All
-figures come from the release 1.2 run r13 (commit 841130d) unless another
-run is named.
+figures come from the release 1.3 and 1.3.1 runs r14 and r15 (commit
+aa6bed2) unless another run is named; release 1.3.1's top gives the same
+figures as release 1.3's unless one is given for each.
 
 Release 1.3.1
 =============
@@ -154,7 +155,8 @@ The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
 clock-to-output of sampled ports of every interface, and of every AXI and
 scan port. A model may differ from the layout by max(20 ps, 2%) either way.
-In r13 all 4,752 compared arcs of the twelve models passed.
+In r14 all 4,752 compared arcs of the twelve models passed, for release
+1.3's top and for the ECO'd top.
 
 Clocks
 ======
@@ -176,15 +178,15 @@ timing on sign-off parasitics, for the chip's balancing:
 ============  ==========  ==========  ============  ==========
 Clock         slow (ns)   fast (ns)   target (ns)   skew (ns)
 ============  ==========  ==========  ============  ==========
-``cclk``      2.62        see note    5.1           0.208
-``aclk``      2.48        see note    5.1           0.050
-``sclk<k>``   0.89        0.39        4.6           0.058
+``cclk``      2.71        1.21        5.1           0.181
+``aclk``      2.61        1.16        5.1           0.073
+``sclk<k>``   1.02        0.48        4.6           0.121
 ============  ==========  ==========  ============  ==========
 
-Skew is at the slow corner across the hierarchy, against a limit of 0.7 ns
-per domain. The fast corner's insertion is given for the sclk domains only,
-as flat timing reports it (0.39 ns); the top's own sign-off gives aclk
-0.99 ns there.
+Insertion is the latest arrival at a register clock pin, and skew the
+spread of the arrivals at the slow corner across the hierarchy, against a
+limit of 0.7 ns per domain. The spare flops count among the registers: the
+latest sclk arrival is at a spare flop at the far end of its leaf.
 
 Reset and link sequencing
 =========================
@@ -273,14 +275,14 @@ TopMetal2 anywhere over the block.
 
 The static IR-drop limit of 2% per rail is shared: 1% for the block and 1%
 for the chip's grid down to the block's TopMetal1 pins. Within the block
-the drops of its two levels add. The top drops at most 0.091% from its
-pins, and a partition 0.052% from its own, so the block uses at most
-0.143% of its 1%.
+the drops of its two levels add. The top drops at most 0.072% from its
+pins, and a partition 0.044% from its own, so the block uses at most
+0.116% of its 1%.
 
 Power on the testbench's workload, all four links at their peak, from a
-zero-delay simulation at the typical corner (glitches left out): 126.5 mW
-for the block, of which 16.3 mW in each partition (release 1.1: 157.2 and
-23.7 mW).
+zero-delay simulation at the typical corner (glitches left out): 127.8 mW
+for the block, of which 16.3 mW in each partition (release 1.2: 126.5 and
+16.3 mW; release 1.1: 157.2 and 23.7 mW). The spare cells are counted.
 
 What was not run or not judged
 ==============================
@@ -288,7 +290,11 @@ What was not run or not judged
 - DRC inside the kit's SRAMs: the sign-off command takes them as black
   boxes and checks only their pins, spacing and shorts against them.
 - The kit's extra DRC rules: left out of ``make signoff`` for their run
-  time. They passed on both of r13's layouts in drc runs alone with them.
+  time. They were run once on the ECO'd top of r15 (see that record), and
+  passed on both of r13's layouts.
+- Release 1.3's top reads an antenna ratio of 195.8 by etch step at one
+  buffer input, over release 1.3's goal of 180 and under the kit's limit of
+  200; release 1.3.1's top reads 175.5.
 - Density rules and metal fill: the block has no fill; the chip's fill
   must keep out of the block or be checked with it.
 - The four histogram SRAMs and the partitions' SRAMs are timed with the

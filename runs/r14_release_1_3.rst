@@ -29,6 +29,19 @@ Verdicts
 Every goal of release 1.3 in the sign-off configurations passed at both
 levels: cell area, workload power and outline. Of the project's own
 checks on release 1.3, all passed but the antenna goal of the top (below).
+The whole run took 49 minutes.
+
+The release bars were then applied on the same build, each level into a
+folder of its own (``signoff run --release -j 4``)::
+
+    SIGNOFF PASS sector: 30 passed; not applicable: frozen, rebuilt, levels, faults           (16 min 33 s)
+    SIGNOFF PASS coincidence_processor: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make ECO= handoff`` then wrote release 1.3's set in
+``build/handoff_1_3`` after the model check (4,752 of 4,752). Its manifest
+names release 1.3's top's sign-off report as having judged the same GDS
+and DEF. The manifest's commit reads ``aa6bed2-dirty``, because the
+recorded figures had been written to ``runs/signoff.csv`` in the clone.
 
 The spare cells
 ===============

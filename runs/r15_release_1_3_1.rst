@@ -80,6 +80,14 @@ Sign-off
     -- sign-off, coincidence_processor_end_bins: PASS (SIGNOFF PASS coincidence_processor_end_bins:
        31 passed; not applicable: rebuilt, faults, record)
 
+``signoff run --release`` on the same build::
+
+    SIGNOFF PASS coincidence_processor_end_bins: 32 passed; not applicable: rebuilt, faults
+
+and ``make handoff`` wrote release 1.3.1's set in ``build/handoff``, its
+manifest naming the ECO's sign-off report as having judged the ECO'd
+GDS and DEF (commit ``aa6bed2-dirty``, for the recorded figures).
+
 The ``frozen`` check against release 1.3's routed top passed all 11 items
 (ports, pins, pin order, outline, placement, base layers, clock tree, and
 TopVia1, TopMetal1, TopVia2 and TopMetal2 held), and the goals read::
