@@ -381,14 +381,14 @@ is fixed in the specification.
        bins are switched off unseen.
      - medium
      - The soft-reset rule names bits 0, 2 and 3.
-     - ECO bench, resets in traffic with the bit set
+     - ECO bench run ``end_bins``: resets in traffic with the bit set
    * - E2
      - Release 1.3 software that writes 32'hFFFF_FFFD now reads back
        32'h0000_000D, and a lifetime below the range lands in bin 0
        instead of ``COUNT_OUTSIDE``. Only the release 1.1 note said so.
      - medium
      - *End bins* states it, and the release 1.1 note says bits 2 and 3.
-     - ECO bench, register read-back
+     - ECO bench runs ``end_bins`` and ``registers``: read-back
    * - E3
      - A write that also requests a core soft reset: the c - 1 / c - 2
        rule and "the same edge as ``CONTROL[2]``" disagree when the reset
@@ -397,12 +397,12 @@ is fixed in the specification.
      - *End bins* takes the rule of ``CONTROL[2]``: the bit changes when
        the write is taken, and every triple finished after the B response
        takes the new value.
-     - ECO bench, core soft reset in traffic
+     - ECO bench run ``end_bins``: core soft reset in traffic
    * - E4
      - Triple format bit 12 read as "the bin is an end bin".
      - low
      - Reworded.
-     - ECO bench, triple_data bits 17 to 12 against the model
+     - ECO bench run ``end_bins``: triple_data bits 17 to 12 against the model
    * - E5
      - The plan clamped the bin whatever the voxel, the interface only for
        a voxel in the grid, and neither said that bits 17 to 13 are free
@@ -410,7 +410,7 @@ is fixed in the specification.
      - low
      - Both clamp only for a voxel in the grid, and the interface says the
        bits carry no meaning while bit 12 is clear.
-     - ECO bench, voxel outside the grid with the bit set
+     - ECO bench run ``end_bins``: voxel outside the grid with the bit set
    * - E6
      - Older sentences still called any bin outside 0 to 31 out of range,
        and the ``COUNT_OUTSIDE`` row did not say which value of the bit
@@ -418,7 +418,7 @@ is fixed in the specification.
      - low
      - The sentences point to *End bins*, and the row says "as read for the
        triple".
-     - ECO bench, the bit written in traffic
+     - ECO bench run ``end_bins``: the bit written in traffic
    * - E7
      - ``ID`` is unchanged, so software can only find the bit by writing a
        reserved bit.
@@ -426,7 +426,7 @@ is fixed in the specification.
      - Writing 1 to bit 3 and reading it back is allowed as a probe. ``ID``
        stays, since the change is metal-only and the ID's constant bits are
        not rewired.
-     - ECO bench, register read-back
+     - ECO bench runs ``end_bins`` and ``registers``: read-back
    * - E8
      - Bin 0 is in bank 0 and bin 31 in bank 3, so lifetimes beyond the
        range no longer spread over the banks, and one bank can run at its
