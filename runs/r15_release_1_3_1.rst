@@ -177,6 +177,16 @@ The minimum period reads the new worst path inside the top (still under
 the 10 ns period). No AXI, triple or drain port moved by more than 1 ps at
 any corner; the shift models moved the same tables.
 
+Extra DRC rules and CI
+======================
+
+``signoff run --only drc`` with a copy of the ECO's configuration that
+sets ``extra_rules = true`` passed on the ECO'd top in 4,482 s, the
+partitions as black boxes judged by the partition's own run. A fresh clone
+of commit c50e8c3 ran ``.ci/run`` with an empty HOME in 13 min 8 s, 11
+passed and 0 failed, the ECO's bench (36 s on four cores in a run alone)
+and its faults (72 to 84 s) among them, beside the extra DRC run.
+
 Not run
 =======
 
