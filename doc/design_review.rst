@@ -435,3 +435,104 @@ is fixed in the specification.
      - *End bins* states the load and points to ``COUNT_HIST_DROP``.
      - not covered by a run of its own; the bench compares
        ``COUNT_HIST_DROP`` in every run
+
+Row floorplan (release 2.0)
+===========================
+
+The specification's section on the row floorplan was reviewed twice before
+any of its scripts were written, each time by a reviewer who had only the
+requirements and the plan. The first review (F1 to F3) worked from the
+plan's first estimates of cell area and die size, which the built design had
+superseded, and its rows keep what was wrong in them. The second review
+(F4 to F8) read the specification's own derivation, with the kit's LEF
+files for sizes, layers and obstructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The strap pitch of 75.6 um is 157.5 tracks of 0.48 um. A step of 15
+       pitches (1,134 um) starts copies 1 and 3 2,362.5 and 7,087.5
+       tracks from copy 0, so their north-edge pins sit 0.24 um off the
+       top's tracks, and moving them onto the grid takes their TopMetal1
+       supply pins off the top's straps.
+     - serious
+     - The step is an even number of strap pitches: 14 (1,058.4 um) with a
+       37.8 um channel, a partition 1,020.6 um wide.
+     - the row top's floorplan check (step and every partition pin on the
+       top's tracks); the row top's DRC and LVS in sign-off
+   * - F2
+     - The plan said the partition's core is 1.59 mm2 "as in the base",
+       while its first estimate (270,000 um2 of cells) gives 1.18 mm2, so a
+       partition of 1,096 x 1,490 um would start at 37.5%. The estimate was
+       out of date (release 1.3's synthesis gives 484,067 um2), so the
+       figure was wrong, but the plan gave no source for its own.
+     - medium
+     - The specification cites release 1.3's synthesized cell area and the
+       base core, and derives the height from them.
+     - the row partition's floorplan check (utilization) at its first
+       placement, run r16
+   * - F3
+     - The band is sized by its busiest cut, so its area grows with the
+       row's 4.2 mm, and "each region at 52%" had no reading the top could
+       meet. The utilization figures of 25 to 36% used the first estimates
+       and overstate the gap.
+     - medium
+     - The region north of the band is held to 52%, the band and the link
+       row are routing regions sized by tracks, and the specification gives
+       the utilization by region.
+     - the row top's floorplan check by region, and the band's congestion
+       map at global route, run r16
+   * - F4
+     - The 512x64 table has all 348 signal pins on Metal2 along its bottom
+       edge, and Metal1 to Metal4 are obstructed over it with Metal5 straps
+       on top, so its 142 signal wires run east under it to the corridor. A
+       south band of 8 rows gives them 144 tracks on Metal3 and Metal5, 79
+       to 99% full.
+     - serious
+     - The south band is 16 rows (60.48 um), at half the tracks as the
+       other bands, taken from the window region.
+     - the row partition's congestion map at global route, run r16
+   * - F5
+     - The band's count of "about 60" for the register bus and
+       ``core_time`` left out the shared write side, two sectors' read data,
+       and the scan and test wires from the west edge: 121 to 156 wires, so
+       the band carries 1,109 to 1,144 and needs 124 to 128 rows, not 117.
+     - low
+     - The band counts 1,144 wires and is 128 rows (483.84 um); the die is
+       4216.32 x 2986.20 um.
+     - the band's congestion map at global route, run r16
+   * - F6
+     - The links on the south edge, the row and a ratio of 1.41 break the
+       requirement of links on the west, a column and about 1.3:1, while
+       the plan said every target stays.
+     - low
+     - These three are stated as the row chip's own, with the reason for
+       the ratio (12 pitches gives 1.07). The floorplan check holds each
+       row level to its own sides and regions.
+     - the floorplan check of both row levels in CI and in sign-off
+   * - F7
+     - The plan put the triple and drain pins on the bank block's west
+       side "next to the east edge", 1,579 um from it. The output budget of
+       4.5 ns leaves 2.37 ns for clock-to-output and wire at an insertion of
+       2.7 ns, and 2.1 mm from the release store costs about 0.9 ns, so the
+       budget fails once the insertion passes about 3.6 ns.
+     - low
+     - The pins sit on the east edge level with the band between the bank
+       rows, their output registers beside them, and the specification
+       states the insertion limit of about 3.6 ns at those registers.
+     - sign-off's port budgets of the row top, run r17
+   * - F8
+     - The link row's 76 buffers are 1,557 um or more from the nearest
+       spare group, about 1.2 ns on an inverter.
+     - low
+     - None: a fix on a link port's way is a change of its buffer, and the
+       specification says so. The front end's fixes use the partition's
+       spares.
+     - not covered by a run

@@ -704,3 +704,191 @@ straps fall on the same pitch and offset over them. All the top's TopMetal1
 straps, those over the partitions included, are its supply pins, so the
 chip feeds the partitions from above. The static IR-drop limit of 2% per
 rail is shared as 1% in the partition and 1% in the top.
+
+Row floorplan (release 2.0)
+===========================
+
+Release 2.0 is release 1.3.1's function laid out for a chip whose link
+receivers lie south of the block. The partitions stand in a row along the
+south edge, sector 0 at the west, and the top's own logic lies north of
+them. Clocks, modes, port names, constraints, scan and every target stay
+those of release 1.3.1. Its levels are ``sector_row`` (module ``sector``,
+hardened again and placed four times) and ``coincidence_processor_row``,
+which is synthesized from release 1.3.1's sources. Release 1.3.1's own
+levels keep building from the same checkout to the same layout.
+
+Three of the block's floorplan requirements are those of release 1.3.1's
+chip and do not hold for this one: the links come in from the south, not
+the west, the partitions stand in a row, not a column, and the die's ratio
+is 1.41, not about 1.3. On the grid of 151.2 um steps the row can only be
+14 strap pitches a step (ratio 1.41) or 12 (about 1.07, with partitions
+too narrow for the SRAM stack and its corridor). The floorplan check holds
+each row level to the sides and regions below, and to every other target
+of release 1.3.1.
+
+Pin sides
+---------
+
+==========  =====================================================  =======
+Edge        Top ports                                              Pins
+==========  =====================================================  =======
+south       ``sclkN``, ``linkN_data[15:0]``, ``linkN_valid``,       76
+            ``linkN_up``, each group right below its partition
+east        ``triple_*``, ``drain_*``                              131
+north       ``axi_*``, ``aclk_phase``, ``cclk``, ``rst_n``         109
+west        ``scan_in*``, ``scan_out*``, ``scan_en``, ``test_mode``  66
+==========  =====================================================  =======
+
+The partition has its link and ``sclk`` on its south edge (19 pins) and
+every pin towards the top on its north edge: 297 inputs and 438 outputs,
+735 pins in all. Pins on the south and north edges use the vertical layers
+Metal2 and Metal4. The north edge of a 1,005 um core holds 2,094 tracks on
+each of them, and with one free track between pins 2,094 places in all, so
+the pins take 35% of the places. No pin lies on the partition's east or west
+edge, because the neighbouring copy stands there.
+
+Partition
+---------
+
+The SRAMs obstruct Metal1 to Metal4, and of the signal layers only Metal5,
+which is horizontal, crosses them. A south-to-north flow therefore can't
+cross an SRAM, and the SRAMs stand in a stack on the partition's west side
+with a corridor of rows east of it, through which every vertical wire runs.
+From the south edge up:
+
+=======================  =============  ====================================
+Item                     Height (um)    Contents
+=======================  =============  ====================================
+south band               60.48          16 rows: the table's 142 signal
+                                        wires run east in it to the
+                                        corridor, and the link registers
+                                        sit under the corridor
+crystal table (R0)       191.34         512x64, pins facing south
+halo                     10
+FIFO low half (MX)       136.97         256x32, pins facing north
+FIFO band                60.48          16 rows: the FIFO's registers, both
+                                        halves' pins facing it
+FIFO high half (R0)      136.97         256x32, pins facing south
+halo, window region      about 984      window unit, the north pins
+=======================  =============  ====================================
+
+The corridor's busiest cut lies beside the table and the FIFO's low half.
+It carries the link words to the front end (19 wires), the front end's
+writes to the FIFO (64 data bits with address and enables, about 75), the
+register bus down to the table and front end (crystal address and data,
+command and result, about 150 with the energy windows) and the FIFO's read
+side towards the window (about 75), some 320 wires. Metal2 and Metal4 give
+4.2 tracks per um together, so at half the tracks the corridor needs
+150 um. It is 210 um wide beside the 512x64 SRAM (the core's width less
+784.48 um of SRAM and its halo), so the front end's cells, about
+25,000 um2, fit there too. The table's pins all lie on Metal2 along its
+bottom edge, and the Metal5 straps over it leave its signals no way up, so
+its 142 signal wires run east in the south band on Metal3 and Metal5. At
+half the tracks that takes 60 um, 16 rows.
+
+The partition's width follows from the row's step. The top's TopMetal1
+straps must lie over every copy's straps, so the step is a multiple of the
+75.6 um strap pitch. That pitch is 157.5 tracks of 0.48 um, and a step of an
+odd number of pitches would put copies 1 and 3 half a track off the top's
+tracks and sites. The step is therefore an even number of pitches, a
+multiple of 151.2 um (315 tracks). Seven such steps, 14 pitches or
+1,058.4 um, with a channel of 37.8 um leave a partition 1,020.6 um wide.
+
+The height comes from the built design. Release 1.3's synthesis gives
+484,067 um2 of cells and the SRAMs take 342,636 um2, so the core at 52%
+starting utilization is 1.59 mm2, as in release 1.3.
+
+=====================  ===============  ====================================
+Quantity               Value            From
+=====================  ===============  ====================================
+die width              1020.60 um       step 1,058.4 um less the channel
+core width             1005.12 um       2,094 sites; west margin 7.68 um on
+                                        the track grid, east margin 7.80 um
+core height            1580.04 um       (484,067 + 342,636) / 0.52 /
+                                        1005.12, rounded to 418 rows
+die                    1020.60 x        core plus the grid's margins
+                       1595.16 um       (1.628 mm2 against 1.636 mm2)
+utilization            52.1%            cells and SRAMs over the core
+=====================  ===============  ====================================
+
+Top
+---
+
+From the south edge up the top holds a link row, the row of partitions, a
+horizontal band and the north region.
+
+The link row is 37.8 um (10 rows) of cells for the link ports' buffers, each
+between its port and its partition's pin. It holds no spare cells. A fix on
+a link port's way is a change of its buffer, which the partition's spares
+can't serve from 1.5 mm away, and fixes of the front end use the
+partition's own spares. The ports stand level with their
+pins. The partitions stand at steps of 1,058.4 um from the core's west edge
+(10.08 um from the die's, 21 tracks), so every copy's pins lie on the top's
+tracks. The channels hold no rows: nothing is placed between the copies and
+no wire needs to cross them.
+
+The band carries what runs along the row: each sector's due single to the
+three others and to the triple path (4 x 65 wires at any cut), the results
+of the sectors on one side of the triple path towards it (2 x 333 at the
+busiest cut, with the prompt entries and counts, the pair entry and the
+partner count of each), the partner times back (2 x 31), the register bus
+of two sectors (the shared write side of about 44 wires and 2 x 35 of read
+data and status), ``core_time`` (20) and the scan and test wires of two
+sectors from the west edge (22), some 1,144 wires. Metal3 and Metal5 give
+4.76 tracks per um together, so at half the tracks the band is 483.84 um
+(128 rows) tall. It holds only the boundary registers and repeaters, in a
+fence, as the base's spine does.
+
+The north region holds the top's cells and the histogram banks at 52%:
+(788,351 + 1,055,785) um2 / 0.52 = 3.55 mm2, over the core's width of
+4196.16 um that is 846.72 um (224 rows). The banks form a 2x2 block at the
+north-east corner, two side by side on the north edge with their pins
+facing south and two below them facing north, 1,578.96 x 763.64 um with a
+90.72 um band between the pin edges. Their bank logic lies in that band and
+on the block's west side. The triple and drain pins sit on the east edge
+level with the band between the two rows of banks, and their output
+registers beside them. The output budget of 4.5 ns leaves 10 - 0.3 - 4.5 =
+5.2 ns for the clock's insertion at those registers, their clock-to-output
+and the wire to the pin, so their insertion must stay under about 3.6 ns
+(against 5.1 ns for the domain). The triple path and release store lie in
+the middle, above the boundary between sectors 1 and 2, and control lies
+at the north-west with the AXI pins above it.
+
+=====================  ===============  ====================================
+Quantity               Value            From
+=====================  ===============  ====================================
+core width             4196.16 um       four partitions and three channels,
+                                        4,195.8 um, rounded up to sites
+core height            2963.52 um       37.8 + 1595.16 + 483.84 + 846.72
+die                    4216.32 x        core plus margins of 10.08 and
+                       2986.20 um       11.34 um
+die area, ratio        12.59 mm2, 1.41  against 11.75 mm2 and 1.37
+north region           51.9%            top cells and banks over 3.553 mm2
+band, link row         routing          sized by tracks
+partition row          52.1%            each copy's own core
+whole top              67.2%            top cells, banks and partitions
+                                        over the core (14.8% without the
+                                        partitions)
+=====================  ===============  ====================================
+
+Clocks and grid
+---------------
+
+``cclk`` enters at the middle of the north edge. Its tree reaches the
+aclk gate and the triple path near the entry, the banks at the north-east,
+and the partitions' ``cclk`` pins on their north edges across the band.
+The farthest pin, sector 0's, lies about 1.6 mm west and 1.3 mm south of the
+entry, about as far as sector 3's pin was in release 1.3, so we expect an
+insertion delay close to release 1.3's 2.7 ns against 5.1 ns, and skew
+under 0.2 ns against 0.7 ns. Each ``sclkN`` enters on the south edge under
+its partition and drives only that partition's ``sclk`` pin, through one
+buffer in the link row, so its insertion stays near release 1.3's 1.0 ns.
+
+The grid is that of release 1.3: Metal1 rails, TopMetal1 straps of 2.2 um,
+VDD and VSS each at a 75.6 um pitch, and Metal5 straps over the SRAMs. The
+partition's TopMetal1 straps are its supply pins. Since the step is a
+multiple of the pitch, the top's straps fall over all four copies at once
+and are drawn across them, and every strap of the top is a supply pin, so
+the chip feeds the partitions from above. The link row's rails are crossed
+by the straps of both nets. The IR-drop limit of 2% per rail is shared as 1%
+in the partition and 1% in the top.
