@@ -104,3 +104,302 @@ proc router_violations {file} {
   close $in
   return $count
 }
+
+# A diode protects only the gate beside it. The nearest input of a diode's
+# net (a gate, a partition's pin or the level's port) and its distance in
+# um, or an empty list.
+proc nearest_input {diode} {
+  set net [[$diode findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set box [$diode getBBox]
+  set diode_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set diode_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+      lappend pins [$iterm getBBox] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$iterm getInst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend pins [$bterm getBBox] [$bterm getName] NULL
+    }
+  }
+  set nearest {}
+  foreach {pin_box name inst} $pins {
+    set dx [expr {max([$pin_box xMin] - $diode_x, $diode_x - [$pin_box xMax], 0)}]
+    set dy [expr {max([$pin_box yMin] - $diode_y, $diode_y - [$pin_box yMax], 0)}]
+    set distance [microns [expr {$dx + $dy}]]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $name $inst]
+    }
+  }
+  return $nearest
+}
+
+proc diodes {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::antenna_cell} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Where the settings give diode_reach, a new diode beside a gate in a fence
+# joins the gate's group, so that legalization keeps it in the fence beside
+# the gate. Outside the group it was moved out of the top's spine, up to
+# 407 um away.
+proc keep_diodes_in_groups {new_diodes} {
+  if {![info exists ::diode_reach]} {
+    return
+  }
+  set joined 0
+  foreach diode $new_diodes {
+    set inst [lindex [nearest_input $diode] 2]
+    if {$inst ne "" && $inst ne "NULL" && [$inst getGroup] ne "NULL" && [$diode getGroup] eq "NULL"} {
+      [$inst getGroup] addInst $diode
+      incr joined
+    }
+  }
+  puts "$joined diodes joined the group of their gate"
+}
+
+# A repair that buffers a net can leave a diode on the driver's side, away
+# from the gate that it was placed for. Where the settings give diode_reach,
+# such diodes are removed and their nets' wires taken up, so that the
+# antenna repair that follows routes them again and gives them diodes where
+# they are still needed. Returns the number removed.
+proc drop_stray_diodes {} {
+  if {![info exists ::diode_reach]} {
+    return 0
+  }
+  set dropped 0
+  foreach diode [diodes] {
+    set nearest [nearest_input $diode]
+    if {$nearest ne "" && [lindex $nearest 0] <= $::diode_reach} {
+      continue
+    }
+    set net [[$diode findITerm A] getNet]
+    odb::dbInst_destroy $diode
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr dropped
+  }
+  puts "$dropped diodes away from their gates removed"
+  return $dropped
+}
+
+# Where the settings give diode_reach, a diode farther than that from the
+# nearest input of its net stops the stage.
+proc check_diode_reach {stage} {
+  if {![info exists ::diode_reach]} {
+    return
+  }
+  set far {}
+  set count 0
+  set farthest 0.0
+  foreach diode [diodes] {
+    incr count
+    set nearest [nearest_input $diode]
+    if {$nearest eq ""} {
+      lappend far "[$diode getName] serves no input"
+      continue
+    }
+    lassign $nearest distance name
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $::diode_reach} {
+      lappend far [format "%s %.1f um from %s" [$diode getName] $distance $name]
+    }
+  }
+  set out [open $::report_dir/${stage}_diodes.rpt w]
+  puts $out [format "diodes %d, farthest from its input %.1f um, limit %.1f um" $count $farthest $::diode_reach]
+  foreach line $far {
+    puts $out "  $line"
+  }
+  close $out
+  if {[llength $far] > 0} {
+    write_db $::build_dir/${stage}_diodes.odb
+    error "[llength $far] diodes lie more than $::diode_reach um from the input they serve: [lrange $far 0 4]"
+  }
+}
+
+# Gate inputs whose antenna ratio on any layer is above the kit's required
+# ratio less a margin in percent, as {net iterm} pairs, from the antenna
+# check's full report. Partitions' pins are left out: the top's own repair
+# handles them.
+proc antenna_pins_over {margin} {
+  set file $::report_dir/antenna_pins.rpt
+  check_antennas -verbose -report_file $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set block [ord::get_db_block]
+  set over [dict create]
+  set net ""
+  set pin ""
+  set value ""
+  foreach line [split $text \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {area ratio:\s+([-\d.]+)} $line -> value]} {
+      continue
+    }
+    if {[regexp {Required ratio:\s+([-\d.]+)} $line -> required] && $value ne ""} {
+      if {$required > 0 && $value > $required * (1.0 - $margin / 100.0)} {
+        dict set over $pin $net
+      }
+      set value ""
+    }
+  }
+  set pairs {}
+  dict for {pin net_name} $over {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "the antenna report names a pin $pin that the database lacks"
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend pairs [$block findNet $net_name] $iterm
+  }
+  return $pairs
+}
+
+# The rows and the spans that cells take in them, for cells put in beside a
+# pin after placement: a dict of row segments and a dict of spans, both by
+# the rows' y.
+proc row_occupancy {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list $row [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $rows [$box yMin]]} {
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [list $rows $spans]
+}
+
+# The site nearest to a point where a cell of the given width fits, in
+# the fence of its group or outside every exclusive fence, within 40 um:
+# {x y orient}, or an empty list.
+proc free_site_near {occupancy x y width group} {
+  lassign $occupancy rows spans
+  set reach [dbu 40]
+  set fences {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE" && ($group eq "NULL" || $region ne [$group getRegion])} {
+      continue
+    }
+    set inside [expr {$group ne "NULL" && $region eq [$group getRegion]}]
+    foreach box [$region getBoundaries] {
+      lappend fences $inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  dict for {row_y segments} $rows {
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    set used [lsort -integer -index 0 [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]]
+    foreach segment $segments {
+      lassign $segment row orient x_min x_max site
+      set edge $x_min
+      foreach span [concat $used [list [list $x_max $x_max]]] {
+        lassign $span left right
+        set gap_left [expr {max($edge, $x_min)}]
+        set gap_right [expr {min($left, $x_max)}]
+        if {$gap_right - $gap_left >= $width} {
+          set want [expr {min(max($x, $gap_left), $gap_right - $width)}]
+          set cell_x [expr {$x_min + int(ceil(double($want - $x_min) / $site)) * $site}]
+          if {$cell_x + $width > $gap_right} {
+            set cell_x [expr {$x_min + int(floor(double($want - $x_min) / $site)) * $site}]
+          }
+          set allowed [expr {$cell_x >= $gap_left && $cell_x + $width <= $gap_right}]
+          set in_own [expr {$group eq "NULL"}]
+          foreach {inside box} $fences {
+            lassign $box fx1 fy1 fx2 fy2
+            set within [expr {$cell_x >= $fx1 && $cell_x + $width <= $fx2 && $row_y >= $fy1 && $row_y < $fy2}]
+            set touches [expr {$cell_x < $fx2 && $cell_x + $width > $fx1 && $row_y >= $fy1 && $row_y < $fy2}]
+            if {$inside && $within} {
+              set in_own 1
+            } elseif {!$inside && $touches} {
+              set allowed 0
+            }
+          }
+          set distance [expr {abs($cell_x - $x) + abs($row_y - $y)}]
+          if {$allowed && $in_own && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $cell_x $row_y $orient]
+          }
+        }
+        set edge [expr {max($edge, $right)}]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# A new diode on the free site nearest to a point, which the occupancy then
+# counts. Returns the updated occupancy.
+proc place_diode_near {occupancy diode x y} {
+  set width [[$diode getMaster] getWidth]
+  set site [free_site_near $occupancy $x $y $width [$diode getGroup]]
+  if {$site eq ""} {
+    error "no free site within 40 um of ([microns $x], [microns $y]) for [$diode getName]"
+  }
+  lassign $site cell_x cell_y orient
+  $diode setOrient $orient
+  $diode setLocation $cell_x $cell_y
+  $diode setPlacementStatus PLACED
+  lassign $occupancy rows spans
+  dict lappend spans $cell_y [list $cell_x [expr {$cell_x + $width}]]
+  return [list $rows $spans]
+}
+
+# A diode beside each gate input of the pairs, on the gate's net, on the
+# free site nearest to the pin, and the nets' wires taken up for the
+# router. Legalization with every other cell held put 5 of 58 such diodes
+# 21 to 27 um from their gates, among the partition's output buffers.
+# Within a global route's incremental session. Returns the new diodes.
+proc place_diodes_beside {pairs} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set occupancy [row_occupancy]
+  set new {}
+  foreach {net iterm} $pairs {
+    set diode [odb::dbInst_create $block $master routed_diode_[llength [diodes]]]
+    lappend new $diode
+    [$diode findITerm A] connect $net
+    set gate [$iterm getInst]
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $diode
+    }
+    set box [$iterm getBBox]
+    set occupancy [place_diode_near $occupancy $diode [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "[llength $new] diodes placed beside their gates"
+  global_connect
+  return $new
+}

@@ -67,6 +67,7 @@ puts $out "rings of wire      $rings"
 puts $out "limit violations   $limits"
 close $out
 
+check_diode_reach finish
 write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 save_stage

@@ -51,16 +51,33 @@ if {$input_port_diodes} {
     if {[llength $loads] == 0} {
       continue
     }
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
     set diode [odb::dbInst_create $block $diode_master port_diode_$diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
+    if {[info exists diode_reach]} {
+      lappend beside_ports $diode $port
+    } else {
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+    }
     [$diode findITerm A] connect $net
     incr diodes
   }
   puts "$diodes input ports given a diode"
 }
 detailed_placement
+
+# Where the settings give diode_reach, each port's diode goes on the free
+# site nearest to the port once the rest is legal. At the first load, which
+# is often a hold buffer, legalization put 62 of 169 such diodes 21 to 59 um
+# from the port and its buffer.
+if {[info exists beside_ports]} {
+  set occupancy [row_occupancy]
+  foreach {diode port} $beside_ports {
+    set box [$port getBBox]
+    set occupancy [place_diode_near $occupancy $diode [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
 global_connect
 check_placement -verbose
 
@@ -71,5 +88,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -corner fast > $report_dir/repair_timing_hold_paths.rpt
 report_utilization $report_dir/repair_timing_utilization.rpt
+
+check_diode_reach repair_timing
 
 save_stage

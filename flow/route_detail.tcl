@@ -27,23 +27,53 @@ set fast_rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capa
   $build_dir/extraction_fast.rules]
 repair_routed_hold $routed_setup_margin $routed_hold_margin $fast_rules $route_options
 
+# Diodes that the repairs above left away from their gates are taken out
+# where the settings ask for it, and their nets routed again.
+if {[info exists diode_reach]} {
+  global_route -start_incremental
+  set dropped [drop_stray_diodes]
+  global_route -end_incremental
+  if {$dropped > 0} {
+    detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+  }
+}
+
 # The router avoids antennas only up to the kit's limit. Nets above the
 # limit less antenna_margin get diodes on their routed wires and are routed
 # again, for up to three rounds. Bridges lift wire onto Metal5, where
 # sign-off's antenna check, which gives the driver no credit, read 449.73
 # of 200 on a top net, so they come last, once, for the nets that no diode
 # mended.
+# Where the settings give diode_reach, the diodes are our own, one beside
+# each gate input over the margin, since the router's repair placed some of
+# its diodes up to 259 um from any gate of their nets.
 for {set round 1} {$round <= 3} {incr round} {
-  set found [repair_routed_antennas $antenna_cell $antenna_margin 0]
-  puts "antenna round $round: $found nets over the margin"
-  if {$found == 0} {
-    break
+  if {[info exists diode_reach]} {
+    set pairs [antenna_pins_over $antenna_margin]
+    set found [expr {[llength $pairs] / 2}]
+    puts "antenna round $round: $found gate inputs over the margin"
+    if {$found == 0} {
+      break
+    }
+    global_route -start_incremental
+    place_diodes_beside $pairs
+    global_route -end_incremental
+  } else {
+    set found [repair_routed_antennas $antenna_cell $antenna_margin 0]
+    puts "antenna round $round: $found nets over the margin"
+    if {$found == 0} {
+      break
+    }
+    global_connect
   }
-  global_connect
   detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
 }
 if {$found > 0} {
-  set found [repair_routed_antennas $antenna_cell $antenna_margin 1]
+  if {[info exists diode_reach]} {
+    set found [repair_antennas_by_bridges $antenna_cell $antenna_margin]
+  } else {
+    set found [repair_routed_antennas $antenna_cell $antenna_margin 1]
+  }
   puts "antenna bridges: $found nets over the margin"
   global_connect
   detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
@@ -138,6 +168,7 @@ if {[llength $guarded] > 0} {
       odb::dbWire_destroy $wire
     }
   }
+  keep_diodes_in_groups $diodes
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
@@ -177,7 +208,11 @@ close $out
 # The database is kept with faults too, for the report and a later repair,
 # and the stage then stops.
 save_stage
-if {$violations + $antennas + $wiring > 0} {
+set stray [catch {check_diode_reach route_detail} message]
+if {$violations + $antennas + $wiring > 0 || $stray} {
   file copy -force $::env(RESULT) $build_dir/route_detail_faults.odb
+  if {$stray} {
+    error $message
+  }
   error "the route left $violations router violations, $antennas antenna violations and $wiring wiring faults"
 }

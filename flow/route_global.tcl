@@ -37,4 +37,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $report_dir/route_global_paths.rpt
 report_utilization $report_dir/route_global_utilization.rpt
 
+check_diode_reach route_global
+
 save_stage

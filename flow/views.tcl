@@ -49,13 +49,13 @@ time_inputs_apart
 write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $views_dir/${level}_${mode}_$corner.lib
 
 # Every layer is blocked over the partition, so the top routes nothing
-# across it, but for a strip along the west and east edges that holds the
-# pins. In that strip each port's own wires and vias join its pin, and the
+# across it, but for a strip along each of the two pin edges, west and east
+# or south and north as the settings' abstract_pin_edges say. In that strip each port's own wires and vias join its pin, and the
 # wires of other nets stay blocked. A blockage right up to the pins, over
 # the partition's own wires at them, left the top's router shorts there.
 # TopMetal1 holds only the supply straps, which are pins, and is not
 # blocked, so that the top's straps can run over them.
-proc strip_shapes {net strip width} {
+proc strip_shapes {net strips} {
   set shapes {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -85,9 +85,11 @@ proc strip_shapes {net strip width} {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} {
       continue
     }
-    foreach {left right} [list 0 $strip [expr {$width - $strip}] $width] {
-      if {$x1 < $right && $x2 > $left} {
-        lappend shapes [list [$layer getName] [expr {max($x1, $left)}] $y1 [expr {min($x2, $right)}] $y2]
+    foreach strip $strips {
+      lassign $strip left bottom right top
+      if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+        lappend shapes [list [$layer getName] [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+          [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
       }
     }
   }
@@ -123,11 +125,25 @@ if {$mode eq "func" && $corner eq "slow"} {
     set width [[$block getDieArea] dx]
     set height [[$block getDieArea] dy]
     set strip [dbu $abstract_pin_strip]
+    set pin_edges [expr {[info exists abstract_pin_edges] ? $abstract_pin_edges : {west east}}]
+    if {$pin_edges eq {west east}} {
+      set strips [list [list 0 0 $strip $height] [list [expr {$width - $strip}] 0 $width $height]]
+      set inner [list $strip 0 [expr {$width - $strip}] $height]
+      set inner_rect "[microns $strip] 0 [microns [expr {$width - $strip}]] [microns $height]"
+    } elseif {$pin_edges eq {south north}} {
+      set strips [list [list 0 0 $width $strip] [list 0 [expr {$height - $strip}] $width $height]]
+      set inner [list 0 $strip $width [expr {$height - $strip}]]
+      set inner_rect "0 [microns $strip] [microns $width] [microns [expr {$height - $strip}]]"
+    } else {
+      error "pin strips on the edges {$pin_edges} are not known"
+    }
+    lassign $inner inner_left inner_bottom inner_right inner_top
 
     # Cells and the supply grid stay in the core and must leave the strips
     # clear.
     set core [$block getCoreArea]
-    if {[$core xMin] < $strip || [$core xMax] > $width - $strip} {
+    if {[$core xMin] < $inner_left || [$core xMax] > $inner_right
+        || [$core yMin] < $inner_bottom || [$core yMax] > $inner_top} {
       error "the core of $level reaches into the pin strips"
     }
     foreach net [$block getNets] {
@@ -137,8 +153,9 @@ if {$mode eq "func" && $corner eq "slow"} {
       foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
           if {([$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1")
-              && ([$box xMin] < $strip || [$box xMax] > $width - $strip)} {
-            error "[$net getName] has metal in the pin strip at x [microns [$box xMin]] um"
+              && ([$box xMin] < $inner_left || [$box xMax] > $inner_right
+                  || [$box yMin] < $inner_bottom || [$box yMax] > $inner_top)} {
+            error "[$net getName] has metal in the pin strip at ([microns [$box xMin]], [microns [$box yMin]]) um"
           }
         }
       }
@@ -149,7 +166,7 @@ if {$mode eq "func" && $corner eq "slow"} {
       if {[$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set shapes [strip_shapes $net $strip $width]
+      set shapes [strip_shapes $net $strips]
       set ports [$net getBTerms]
       if {[llength $ports] == 0} {
         lappend blocked {*}$shapes
@@ -174,7 +191,7 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
     set blockages "    LAYER Metal1 ;\n      RECT  0 0 [microns $width] [microns $height] ;\n"
     foreach layer {Metal2 Metal3 Metal4 Metal5} {
-      append blockages "    LAYER $layer ;\n      RECT  [microns $strip] 0 [microns [expr {$width - $strip}]] [microns $height] ;\n"
+      append blockages "    LAYER $layer ;\n      RECT  $inner_rect ;\n"
     }
     append blockages [lef_rects $blocked {  }]
     set text "[string range $text 0 [expr {$obs + 6}]]$blockages[string range $text [expr {$close + 1}] end]"

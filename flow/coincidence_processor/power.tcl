@@ -2,6 +2,7 @@
 # TopMetal1 straps fall right on the partitions' own supply pins, which are
 # their TopMetal1 straps, so the two grids join where they overlap.
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. top_grid.tcl]
 open_stage
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -13,25 +14,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Width, pitch and offset of the TopMetal1 straps from the partition's VDD
-# pins. An offset counts from the core's west edge to a strap's middle.
+# pins
 set partition [lindex [macros_of $partition_cell] 0]
-set edges {}
-foreach mpin [[[$partition getMaster] findMTerm VDD] getMPins] {
-  foreach shape [$mpin getGeometry] {
-    if {[[$shape getTechLayer] getName] eq "TopMetal1" && [$shape dy] == [[$partition getMaster] getHeight]} {
-      lappend edges [$shape xMin]
-      set top_strap_width [microns [$shape dx]]
-    }
-  }
-}
-set edges [lsort -integer $edges]
-if {[llength $edges] < 2} {
-  error "the partition has fewer than two TopMetal1 VDD straps"
-}
-set top_strap_pitch [microns [expr {[lindex $edges 1] - [lindex $edges 0]}]]
-set core_left [[[ord::get_db_block] getCoreArea] xMin]
-set first_middle [expr {[lindex [$partition getLocation] 0] + [lindex $edges 0] - $core_left}]
-set top_strap_offset [expr {fmod([microns $first_middle] + $top_strap_width / 2, $top_strap_pitch)}]
+lassign [top_strap_layout $partition] top_strap_width top_strap_pitch top_strap_offset
 puts [format "TopMetal1 straps %.2f um wide at a %.2f um pitch, offset %.2f um" \
   $top_strap_width $top_strap_pitch $top_strap_offset]
 
@@ -66,30 +51,6 @@ pdngen
 # each channel gets a VDD and a VSS strap on Metal5, on the row edges of its
 # own net, from the link column's rows through to the spine.
 # Vias are then added where the links cross the grid.
-proc draw_strap {net_name layer_name x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  set wires [$net getSWires]
-  set wire [expr {[llength $wires] > 0 ? [lindex $wires 0] : [odb::dbSWire_create $net ROUTED]}]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  odb::dbSBox_create $wire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
-}
-
-# The straps over the partitions are supply pins of the top like those of
-# the core grid, so that the chip feeds the partitions from above. Drawn as
-# wires alone, they reached the chip's supply only through the channel
-# straps, and the partitions dropped 20% (VDD) in r05.
-proc add_supply_pin {net_name layer_name x1 y1 x2 y2} {
-  set net [[ord::get_db_block] findNet $net_name]
-  set port [lindex [$net getBTerms] 0]
-  if {$port eq ""} {
-    error "$net_name has no port for its straps"
-  }
-  set pin [odb::dbBPin_create $port]
-  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
-  $pin setPlacementStatus FIRM
-}
-
 set core [[ord::get_db_block] getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
