@@ -46,6 +46,37 @@ PIN_SIDES = {
     ],
 }
 
+# Row floorplan of release 2.0, which a level's settings mark with row_step
+ROW_PIN_SIDES = {
+    "sector": [
+        ("sclk", "south"),
+        ("link_*", "south"),
+        ("*", "north"),
+    ],
+    "coincidence_processor": [
+        ("sclk*", "south"),
+        ("link*", "south"),
+        ("triple_*", "east"),
+        ("drain_*", "east"),
+        ("axi_*", "north"),
+        ("aclk_phase", "north"),
+        ("cclk", "north"),
+        ("rst_n", "north"),
+        ("scan_*", "west"),
+        ("test_mode", "west"),
+    ],
+}
+STRAP_PITCH_UM = 75.6
+TRACK_PITCH_UM = 0.48
+# One strap pitch is 157.5 tracks, so only an even number of pitches puts
+# every copy's straps and pins on the top's at once.
+STEP_PITCHES = 2
+PARTITION_PIN_LAYERS = ("Metal2", "Metal4")
+# The corridor's busiest cut, beside the crystal table and the FIFO's low
+# half, carries about 320 wires. Metal2 and Metal4 give 4.2 tracks per um
+# together, so at half the tracks it needs 150 um.
+CORRIDOR_LEAST_UM = 150.0
+
 # Scan chains by level: port bit and clock of the level's own chains
 OWN_CHAINS = {
     "sector": {0: "sclk", 1: "cclk", 2: "cclk", 3: "cclk", 4: "cclk"},
@@ -271,6 +302,7 @@ class Design:
         self.special_layers = set()
         self.regions = {}
         self.groups = {}
+        self.tracks = {}
         self.sections = set()
 
 
@@ -279,7 +311,7 @@ class Design:
 KNOWN_SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTS",
                   "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "GROUPS", "SCANCHAINS", "FILLS",
                   "STYLES", "COMPONENTMASKSHIFT", "PINPROPERTIES", "SLOTS"}
-SIMPLE_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TRACKS", "GCELLGRID", "HISTORY", "TECHNOLOGY"}
+SIMPLE_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "GCELLGRID", "HISTORY", "TECHNOLOGY"}
 
 
 def points_of(words):
@@ -350,6 +382,11 @@ def read_def(path, library):
             step_x = int(body[11]) if len(body) > 11 else 0
             step_y = int(body[12]) if len(body) > 12 else 0
             design.rows.append((body[2], x, y, count_x, count_y, step_x, step_y))
+        elif keyword == "TRACKS":
+            start, count, step = int(body[2]), int(body[4]), int(body[6])
+            layers = body[body.index("LAYER") + 1:] if "LAYER" in body else []
+            for layer in layers:
+                design.tracks.setdefault((body[1], layer), []).append((start, count, step))
         elif keyword not in SIMPLE_STATEMENTS:
             raise InputError(f"{path}: unknown statement '{keyword}'")
     for required in ("DESIGN", "UNITS", "DIEAREA"):
@@ -541,6 +578,19 @@ def uncovered_area(target, covers):
     return area
 
 
+def placed_shape(component, master, box, units):
+    """A master's shape, given in microns, in the design's units where the component stands."""
+    outline = transform_box((0, 0, round(master.width * units), round(master.height * units)), component.orient)
+    moved = transform_box(tuple(round(value * units) for value in box), component.orient)
+    return (moved[0] - outline[0] + component.x, moved[1] - outline[1] + component.y,
+            moved[2] - outline[0] + component.x, moved[3] - outline[1] + component.y)
+
+
+def on_outline(master, box, tolerance=0.0005):
+    return (box[0] <= tolerance or box[1] <= tolerance or box[2] >= master.width - tolerance
+            or box[3] >= master.height - tolerance)
+
+
 def edge_of_pins(master, names):
     """The master's edge, as seen in orientation N, on which all named pins lie."""
     edges = None
@@ -682,6 +732,8 @@ class Level:
         self.partitions = sorted(name for name in self.macros if self.masters[name].name == partition_cell)
         self.srams = sorted(name for name in self.macros if name not in self.partitions)
         self.clock_cache = {}
+        self.row = "row_step" in settings.values
+        self.side_rules = (ROW_PIN_SIDES if self.row else PIN_SIDES)[self.name]
 
     def microns(self, value):
         return value / self.units
@@ -715,6 +767,12 @@ class Level:
                     else:
                         wildcard = re.compile(re.escape(member).replace(r"\*", ".*").replace(r"\?", "."))
                         fenced.update(name for name in self.design.components if wildcard.fullmatch(name))
+
+        # The row's top is judged by region, with its band and link row
+        # sized by their tracks.
+        if self.row and self.partitions:
+            self.check_row_regions(report, fences, fenced)
+            return
 
         cells = 0.0
         macros = 0.0
@@ -810,7 +868,7 @@ class Level:
         return sides
 
     def check_pin_sides(self, report):
-        rules = PIN_SIDES[self.name]
+        rules = self.side_rules
         faults = []
         signals = [name for name, pin in self.design.pins.items() if pin["use"] not in ("POWER", "GROUND")]
         for name in sorted(signals):
@@ -827,9 +885,11 @@ class Level:
                     + (f" ({examples(faults)})" if faults else ""))
 
         # the flow's own side lists against the specification
-        lists = {"west": "west_ports", "east": "east_ports", "north": "north_ports", "south": "south_ports"}
+        lists = [("west", "west_ports"), ("east", "east_ports"), ("north", "north_ports"), ("south", "south_ports")]
+        if self.row:
+            lists.append(("north", "middle_ports"))
         disagreements = []
-        for side, setting in lists.items():
+        for side, setting in lists:
             if setting not in self.settings.values:
                 continue
             for pattern in self.settings.list(setting):
@@ -928,6 +988,232 @@ class Level:
                     f"sectors 0 to 3 north to south behind the {link_column:.2f} um link column, channels "
                     + ", ".join(f"{c:.2f}" for c in channels) + f" um (limit {CHANNEL_LIMIT_UM:.0f})"
                     + (f" ({examples(faults)})" if faults else ""))
+
+    # row floorplan
+
+    def check_row_step(self, report):
+        step = self.settings.number("row_step")
+        channel = self.settings.number("channel")
+        pitches = step / STRAP_PITCH_UM
+        tracks = step / TRACK_PITCH_UM
+        faults = []
+        if abs(pitches - round(pitches)) > 1e-6 or round(pitches) % STEP_PITCHES:
+            faults.append(f"{pitches:.3f} strap pitches, not a multiple of {STEP_PITCHES}")
+        if abs(tracks - round(tracks)) > 1e-6:
+            faults.append(f"{tracks:.3f} tracks, not a whole number")
+
+        # the partition's width plus one channel makes the step
+        if self.partitions:
+            width = self.masters[self.partitions[0]].width
+            what = "partition"
+        else:
+            width = self.microns(self.design.die[2] - self.design.die[0])
+            what = "die"
+        if abs(width + channel - step) > 0.0005:
+            faults.append(f"the {what} of {width:.2f} um and the channel make {width + channel:.2f} um")
+        report.line(not faults, "row step",
+                    f"{step:.2f} um, {pitches:g} strap pitches of {STRAP_PITCH_UM} um and {tracks:g} tracks, "
+                    f"{what} {width:.2f} um plus channel {channel:.2f} um"
+                    + (f" ({'; '.join(faults)})" if faults else ""))
+
+    def check_sram_stack(self, report):
+        faults = [] if self.srams else ["no SRAM found"]
+        for name in self.srams:
+            offset = self.boxes[name][0] - self.core[0]
+            if offset:
+                faults.append(f"{name} stands {self.microns(offset):.2f} um east of the core's west edge")
+        stack = sorted(self.srams, key=lambda name: self.boxes[name][1])
+        for lower, upper in zip(stack, stack[1:]):
+            if self.boxes[upper][1] < self.boxes[lower][3]:
+                faults.append(f"{upper} overlaps {lower}")
+        span = (f"{len(stack)} SRAMs from {self.microns(self.boxes[stack[0]][1]):.2f} to "
+                f"{self.microns(max(self.boxes[name][3] for name in stack)):.2f} um" if stack else "no SRAM")
+        report.line(not faults, "SRAM stack on the west edge",
+                    span + (f" ({examples(faults)})" if faults else ""))
+
+        # Every vertical wire of the partition passes the stack in the rows
+        # east of it, so the corridor ends where the rows do.
+        if not self.srams:
+            report.line(False, "corridor east of the SRAMs", "no SRAM")
+            return
+        rows_east = max(x + count_x * step_x for _, x, _, count_x, _, step_x, _ in self.design.rows)
+        stack_east = max(self.boxes[name][2] for name in self.srams)
+        corridor = self.microns(rows_east - stack_east) - self.settings.number("halo")
+        report.line(corridor >= CORRIDOR_LEAST_UM, "corridor east of the SRAMs",
+                    f"{corridor:.2f} um from the SRAMs' halo to the rows' east end, "
+                    f"at least {CORRIDOR_LEAST_UM:.0f}")
+
+    def check_partition_row(self, report):
+        sectors = self.sector_of_partitions()
+        step = round(self.settings.number("row_step") * self.units)
+        link_row = self.settings.number("link_row")
+        partition = self.masters[sectors[0]]
+        link_edge = edge_of_pins(partition, [pin for pin in partition.pins if matches(pin, ["sclk", "link_*"])])
+        faults = []
+        for k, name in sorted(sectors.items()):
+            component = self.design.components[name]
+            if component.orient != "N":
+                faults.append(f"sector {k} stands {component.orient}, not R0")
+            if turned(link_edge, component.orient) != "south":
+                faults.append(f"sector {k} shows its link pins {turned(link_edge, component.orient)}")
+            expected = (self.core[0] + k * step, self.core[1] + round(link_row * self.units))
+            if self.boxes[name][:2] != expected:
+                faults.append(f"sector {k} stands at ({self.microns(self.boxes[name][0]):.2f}, "
+                              f"{self.microns(self.boxes[name][1]):.2f}) um, not "
+                              f"({self.microns(expected[0]):.2f}, {self.microns(expected[1]):.2f})")
+        channels = []
+        for k in range(3):
+            west, east = self.boxes[sectors[k]], self.boxes[sectors[k + 1]]
+            channel = self.microns(east[0] - west[2])
+            channels.append(channel)
+            if channel < 0:
+                faults.append(f"sector {k + 1} is not east of sector {k}")
+            elif channel > CHANNEL_LIMIT_UM:
+                faults.append(f"the channel east of sector {k} is {channel:.2f} um")
+        report.line(not faults, "partition row",
+                    f"sectors 0 to 3 west to east at steps of {self.microns(step):.2f} um over the "
+                    f"{link_row:.2f} um link row, channels " + ", ".join(f"{c:.2f}" for c in channels)
+                    + f" um (limit {CHANNEL_LIMIT_UM:.0f})" + (f" ({examples(faults)})" if faults else ""))
+
+    def check_partition_pin_tracks(self, report):
+        faults = []
+        grids = {}
+        pitch = round(TRACK_PITCH_UM * self.units)
+        for layer in PARTITION_PIN_LAYERS:
+            found = self.design.tracks.get(("X", layer), [])
+            if not found:
+                faults.append(f"no vertical {layer} tracks")
+            for grid in found:
+                if grid[2] != pitch:
+                    faults.append(f"{layer} tracks at a {self.microns(grid[2]):.2f} um pitch")
+            grids[layer] = found
+
+        # The abstract's pins also hold stubs of the partition's own wires
+        # inside its edge, which the top never reaches, so a pin is judged
+        # by its shapes on the edge. A shape's middle, doubled, stays in
+        # whole units.
+        checked = 0
+        off = 0
+        for k, name in sorted(self.sector_of_partitions().items()):
+            component = self.design.components[name]
+            master = self.masters[name]
+            for pin in sorted(master.pins.values(), key=lambda pin: pin.name):
+                if pin.use in ("POWER", "GROUND"):
+                    continue
+                checked += 1
+                edge = [(layer, box) for layer, box in pin.shapes if box and on_outline(master, box)]
+                shapes = [(layer, box) for layer, box in edge if layer in PARTITION_PIN_LAYERS]
+                if not shapes or len(shapes) < len(edge):
+                    faults.append(f"sector {k} pin {pin.name} on the edge on "
+                                  f"{', '.join(sorted({layer for layer, _ in edge})) or 'no layer'}")
+                    off += 1
+                    continue
+                for layer, box in shapes:
+                    placed = placed_shape(component, master, box, self.units)
+                    doubled = placed[0] + placed[2]
+                    if not any((doubled - 2 * start) % (2 * step) == 0
+                               and 0 <= (doubled - 2 * start) // (2 * step) < count
+                               for start, count, step in grids[layer]):
+                        faults.append(f"sector {k} pin {pin.name} on {layer} at x = "
+                                      f"{self.microns((placed[0] + placed[2]) / 2):.3f} um")
+                        off += 1
+                        break
+        if not checked:
+            faults.append("no partition pin")
+        report.line(not faults, "partition pins on the top's tracks",
+                    f"{checked - off} of {checked} pins of the "
+                    f"{len(self.partitions)} copies on {' and '.join(PARTITION_PIN_LAYERS)} tracks "
+                    f"of {TRACK_PITCH_UM} um" + (f" ({examples(faults)})" if faults else ""))
+
+    def check_partition_straps(self, report):
+        pitch = round(STRAP_PITCH_UM * self.units)
+        layouts = {}
+        counts = {}
+        for k, name in sorted(self.sector_of_partitions().items()):
+            component = self.design.components[name]
+            master = self.masters[name]
+            straps = []
+            for pin in master.pins.values():
+                if pin.use not in ("POWER", "GROUND"):
+                    continue
+                for layer, box in pin.shapes:
+                    if layer == SUPPLY_PIN_LAYER and box and box[1] <= 0.001 and box[3] >= master.height - 0.001:
+                        placed = placed_shape(component, master, box, self.units)
+                        straps.append((pin.name, (placed[0] + placed[2]) % (2 * pitch), placed[2] - placed[0]))
+            layouts[k] = sorted(set(straps))
+            counts[k] = {net: sum(1 for strap in straps if strap[0] == net) for net in ("VDD", "VSS")}
+
+        faults = []
+        for k, layout in layouts.items():
+            if not counts[k]["VDD"] or not counts[k]["VSS"]:
+                faults.append(f"sector {k} has {counts[k]['VDD']} VDD and {counts[k]['VSS']} VSS straps")
+            elif layout != layouts[0]:
+                shown = ", ".join(f"{net} {self.microns(middle / 2):.2f}" for net, middle, _ in layout)
+                faults.append(f"sector {k} at {shown} um")
+        figure = ", ".join(f"{net} {self.microns(middle / 2):.2f}" for net, middle, _ in layouts[0])
+        report.line(not faults, "partition straps on one pitch",
+                    f"{len(layouts)} copies of {counts[0]['VDD']} VDD and {counts[0]['VSS']} VSS TopMetal1 straps, "
+                    f"middles at {figure} um modulo {STRAP_PITCH_UM} um"
+                    + (f" ({examples(faults)})" if faults else ""))
+
+    def check_row_regions(self, report, fences, fenced):
+        partition = self.masters[self.partitions[0]]
+        link_row = self.settings.number("link_row")
+        band_height = self.settings.number("band_height")
+        row_bottom = self.core[1] + round(link_row * self.units)
+        row_top = row_bottom + round(partition.height * self.units)
+        band_top = row_top + round(band_height * self.units)
+        if band_top >= self.core[3]:
+            raise InputError("the band reaches the core's north edge")
+        north = (self.core[0], band_top, self.core[2], self.core[3])
+
+        # each cell by the region that holds its middle
+        counts = {"link row": 0, "partition row": 0, "band": 0, "north": 0}
+        beside = []
+        band_members = 0
+        cells = 0.0
+        macros = 0.0
+        for name, master in self.masters.items():
+            if master.kind.startswith("CORE SPACER") or name in self.partitions:
+                continue
+            middle = (self.boxes[name][1] + self.boxes[name][3]) / 2
+            if middle < row_bottom:
+                region = "link row"
+            elif middle < row_top:
+                region = "partition row"
+                beside.append(name)
+            elif middle < band_top:
+                region = "band"
+                band_members += name in fenced
+            else:
+                region = "north"
+            counts[region] += 1
+            if region == "north" and name not in fenced:
+                if master.is_block():
+                    macros += master.width * master.height
+                else:
+                    cells += master.width * master.height
+
+        fenced_area = 0
+        for name in fences:
+            for box in self.design.regions[name][0]:
+                clipped = (max(box[0], north[0]), max(box[1], north[1]), min(box[2], north[2]), min(box[3], north[3]))
+                if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
+                    fenced_area += self.area(clipped)
+        area = self.area(north) - fenced_area
+        utilization = (cells + macros) / area
+        low, high = UTILIZATION_BAND
+        report.line(low <= utilization <= high, "north region utilization",
+                    f"{utilization:.3f} of the region north of the band, {self.microns(north[3] - north[1]):.2f} um "
+                    f"tall ({cells:.0f} um2 cells, {macros:.0f} um2 banks, {area:.0f} um2), "
+                    f"target {low:.2f} to {high:.2f}")
+
+        # The band and the link row are sized by their tracks, so only their
+        # cells are counted. Nothing stands in the channels.
+        report.line(not beside, "routing regions",
+                    f"band {band_height:.2f} um with {counts['band']} cells ({band_members} in its fence), "
+                    f"link row {link_row:.2f} um with {counts['link row']} cells, "
+                    f"partition row with {len(beside)} cells beside the copies" + (f" ({examples(beside)})" if beside else ""))
 
     # scan chains
 
@@ -1196,7 +1482,15 @@ def main(arguments):
         level.check_keepouts(report)
         level.check_pin_sides(report)
         level.check_macro_orientation(report)
-        if level.partitions:
+        if level.row:
+            level.check_row_step(report)
+            if level.partitions:
+                level.check_partition_row(report)
+                level.check_partition_pin_tracks(report)
+                level.check_partition_straps(report)
+            else:
+                level.check_sram_stack(report)
+        elif level.partitions:
             level.check_partition_column(report)
         level.check_chains(report)
         level.check_layers(report)
