@@ -149,36 +149,21 @@ proc diodes {} {
   return $found
 }
 
-# Where the settings give diode_reach, a new diode beside a gate in a fence
-# joins the gate's group, so that legalization keeps it in the fence beside
-# the gate. Outside the group it was moved out of the top's spine, up to
-# 407 um away.
-proc keep_diodes_in_groups {new_diodes} {
-  if {![info exists ::diode_reach]} {
-    return
-  }
-  set joined 0
-  foreach diode $new_diodes {
-    set inst [lindex [nearest_input $diode] 2]
-    if {$inst ne "" && $inst ne "NULL" && [$inst getGroup] ne "NULL" && [$diode getGroup] eq "NULL"} {
-      [$inst getGroup] addInst $diode
-      incr joined
-    }
-  }
-  puts "$joined diodes joined the group of their gate"
-}
-
 # A repair that buffers a net can leave a diode on the driver's side, away
 # from the gate that it was placed for. Where the settings give diode_reach,
 # such diodes are removed and their nets' wires taken up, so that the
 # antenna repair that follows routes them again and gives them diodes where
-# they are still needed. Returns the number removed.
+# they are still needed. Ports' diodes stay, for the check to judge.
+# Returns the number removed.
 proc drop_stray_diodes {} {
   if {![info exists ::diode_reach]} {
     return 0
   }
   set dropped 0
   foreach diode [diodes] {
+    if {[string match port_diode_* [$diode getName]]} {
+      continue
+    }
     set nearest [nearest_input $diode]
     if {$nearest ne "" && [lindex $nearest 0] <= $::diode_reach} {
       continue
@@ -299,7 +284,8 @@ proc row_occupancy {} {
 
 # The site nearest to a point where a cell of the given width fits, in
 # the fence of its group or outside every exclusive fence, within 40 um:
-# {x y orient}, or an empty list.
+# {x y orient distance}, the distance from the cell's middle, or an empty
+# list.
 proc free_site_near {occupancy x y width group} {
   lassign $occupancy rows spans
   set reach [dbu 40]
@@ -344,7 +330,8 @@ proc free_site_near {occupancy x y width group} {
               set allowed 0
             }
           }
-          set distance [expr {abs($cell_x - $x) + abs($row_y - $y)}]
+          set height [[$row getSite] getHeight]
+          set distance [expr {abs($cell_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
           if {$allowed && $in_own && ($best eq "" || $distance < [lindex $best 0])} {
             set best [list $distance $cell_x $row_y $orient]
           }
@@ -353,7 +340,7 @@ proc free_site_near {occupancy x y width group} {
       }
     }
   }
-  return [lrange $best 1 end]
+  return [concat [lrange $best 1 end] [lindex $best 0]]
 }
 
 # A new diode on the free site nearest to a point, which the occupancy then
@@ -373,17 +360,132 @@ proc place_diode_near {occupancy diode x y} {
   return [list $rows $spans]
 }
 
+# A new diode on the free site nearest to any input of its net (a gate or
+# the level's port), which the occupancy then counts. Returns the updated
+# occupancy.
+proc place_diode_by_inputs {occupancy diode} {
+  set net [[$diode findITerm A] getNet]
+  set width [[$diode getMaster] getWidth]
+  set height [[$diode getMaster] getHeight]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $diode} {
+      lappend pins [$iterm getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set best {}
+  foreach box $pins {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set site [free_site_near $occupancy $x $y $width [$diode getGroup]]
+    if {$site eq ""} {
+      continue
+    }
+    set centre_x [expr {[lindex $site 0] + $width / 2}]
+    set centre_y [expr {[lindex $site 1] + $height / 2}]
+    set dx [expr {max([$box xMin] - $centre_x, $centre_x - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $centre_y, $centre_y - [$box yMax], 0)}]
+    if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+      set best [list [expr {$dx + $dy}] $x $y]
+    }
+  }
+  if {$best eq ""} {
+    error "no free site within 40 um of an input of [$net getName] for [$diode getName]"
+  }
+  return [place_diode_near $occupancy $diode [lindex $best 1] [lindex $best 2]]
+}
+
+# Port diodes beyond diode_reach of their net's inputs, each on the free
+# site nearest to the port or one of its net's gates. At the first load,
+# which is often a hold buffer, legalization put 62 of 169 such diodes 21 to
+# 59 um from the port and its buffer, and beside the port alone 7 of them
+# stood 23 to 28 um away, among the AXI inputs' buffers. Where no free site
+# lies within reach, the diode takes the site beside the port's buffer, and
+# legalization moves the cells there aside while every port's diode is
+# held. A buffer that is moved so can leave its own diode behind, so this
+# is repeated, up to three times. Before routing only.
+proc place_port_diodes {port_diodes} {
+  set occupancy [row_occupancy]
+  foreach diode $port_diodes {
+    if {[$diode getPlacementStatus] ni {NONE UNPLACED} && [lindex [nearest_input $diode] 0] <= $::diode_reach} {
+      continue
+    }
+    set occupancy [place_diode_by_inputs $occupancy $diode]
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set forced 0
+    foreach diode $port_diodes {
+      if {[lindex [nearest_input $diode] 0] <= $::diode_reach} {
+        continue
+      }
+      foreach iterm [[[$diode findITerm A] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $diode} {
+          set box [$iterm getBBox]
+          lassign [nearest_row_point [$box xMax] [$box yMin]] x y
+          foreach row [[ord::get_db_block] getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] == $y && $x >= [$row_box xMin] && $x < [$row_box xMax]} {
+              set site [[$row getSite] getWidth]
+              $diode setOrient [$row getOrient]
+              $diode setLocation [expr {$x - ($x - [$row_box xMin]) % $site}] $y
+            }
+          }
+          incr forced
+          break
+        }
+      }
+    }
+    puts "pass $pass: $forced port diodes put beside their buffers, the cells there moved aside"
+    if {$forced == 0} {
+      break
+    }
+    foreach diode $port_diodes {
+      $diode setPlacementStatus FIRM
+    }
+    detailed_placement
+    foreach diode $port_diodes {
+      $diode setPlacementStatus PLACED
+    }
+  }
+}
+
+proc port_diodes {} {
+  set found {}
+  foreach diode [diodes] {
+    if {[string match port_diode_* [$diode getName]]} {
+      lappend found $diode
+    }
+  }
+  return $found
+}
+
 # A diode beside each gate input of the pairs, on the gate's net, on the
 # free site nearest to the pin, and the nets' wires taken up for the
 # router. Legalization with every other cell held put 5 of 58 such diodes
-# 21 to 27 um from their gates, among the partition's output buffers.
-# Within a global route's incremental session. Returns the new diodes.
+# 21 to 27 um from their gates, among the partition's output buffers. A
+# fenced gate's diode joins the gate's group, so that it may stand in the
+# fence: outside it, legalization moved diodes out of release 1.3's spine,
+# up to 407 um away. A gate with no free site within diode_reach gets no
+# diode, and its net is left to the bridges. Within a global route's
+# incremental session. Returns the new diodes.
 proc place_diodes_beside {pairs} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::antenna_cell]
   set occupancy [row_occupancy]
   set new {}
+  set crowded {}
   foreach {net iterm} $pairs {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set site [free_site_near $occupancy $x $y [$master getWidth] [[$iterm getInst] getGroup]]
+    if {$site eq "" || [microns [lindex $site 3]] > $::diode_reach} {
+      lappend crowded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
     set diode [odb::dbInst_create $block $master routed_diode_[llength [diodes]]]
     lappend new $diode
     [$diode findITerm A] connect $net
@@ -391,15 +493,14 @@ proc place_diodes_beside {pairs} {
     if {[$gate getGroup] ne "NULL"} {
       [$gate getGroup] addInst $diode
     }
-    set box [$iterm getBBox]
-    set occupancy [place_diode_near $occupancy $diode [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set occupancy [place_diode_near $occupancy $diode $x $y]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "[llength $new] diodes placed beside their gates"
+  puts "[llength $new] diodes placed beside their gates, [llength $crowded] gates without a free site\
+    within $::diode_reach um left to the bridges: [lrange $crowded 0 9]"
   global_connect
   return $new
 }

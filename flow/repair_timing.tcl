@@ -53,7 +53,7 @@ if {$input_port_diodes} {
     }
     set diode [odb::dbInst_create $block $diode_master port_diode_$diodes]
     if {[info exists diode_reach]} {
-      lappend beside_ports $diode $port
+      lappend new_port_diodes $diode
     } else {
       lassign [[[lindex $loads 0] getInst] getLocation] x y
       $diode setLocation $x $y
@@ -66,17 +66,10 @@ if {$input_port_diodes} {
 }
 detailed_placement
 
-# Where the settings give diode_reach, each port's diode goes on the free
-# site nearest to the port once the rest is legal. At the first load, which
-# is often a hold buffer, legalization put 62 of 169 such diodes 21 to 59 um
-# from the port and its buffer.
-if {[info exists beside_ports]} {
-  set occupancy [row_occupancy]
-  foreach {diode port} $beside_ports {
-    set box [$port getBBox]
-    set occupancy [place_diode_near $occupancy $diode [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+# Where the settings give diode_reach, each port's diode goes beside the
+# port or its buffer once the rest is legal.
+if {[info exists new_port_diodes]} {
+  place_port_diodes $new_port_diodes
 }
 global_connect
 check_placement -verbose

@@ -43,10 +43,10 @@ if {[info exists diode_reach]} {
 # again, for up to three rounds. Bridges lift wire onto Metal5, where
 # sign-off's antenna check, which gives the driver no credit, read 449.73
 # of 200 on a top net, so they come last, once, for the nets that no diode
-# mended.
-# Where the settings give diode_reach, the diodes are our own, one beside
-# each gate input over the margin, since the router's repair placed some of
-# its diodes up to 259 um from any gate of their nets.
+# mended. Where the settings give diode_reach, the diodes are our own, one
+# beside each gate input over the margin, since the router's repair placed
+# some of its diodes up to 259 um from any gate of their nets; a round that
+# places none ends the rounds.
 for {set round 1} {$round <= 3} {incr round} {
   if {[info exists diode_reach]} {
     set pairs [antenna_pins_over $antenna_margin]
@@ -56,8 +56,11 @@ for {set round 1} {$round <= 3} {incr round} {
       break
     }
     global_route -start_incremental
-    place_diodes_beside $pairs
+    set placed [place_diodes_beside $pairs]
     global_route -end_incremental
+    if {[llength $placed] == 0} {
+      break
+    }
   } else {
     set found [repair_routed_antennas $antenna_cell $antenna_margin 0]
     puts "antenna round $round: $found nets over the margin"
@@ -151,7 +154,31 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-if {[llength $guarded] > 0} {
+if {[llength $guarded] > 0 && [info exists diode_reach]} {
+  global_route -start_incremental
+  # highest ratios first, and no net over the fanout limit
+  set loads [dict create]
+  set pairs {}
+  foreach {net reader ratio} [join [lsort -real -decreasing -index 2 [lmap {net reader ratio} $guarded {list $net $reader $ratio}]]] {
+    if {![dict exists $loads $net]} {
+      dict set loads $net [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    }
+    if {[dict get $loads $net] >= $fanout_limit} {
+      continue
+    }
+    foreach iterm [$reader getITerms] {
+      if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {
+        lappend pairs $net $iterm
+        dict incr loads $net
+        break
+      }
+    }
+  }
+  set diodes [place_diodes_beside $pairs]
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+  puts "[llength $diodes] gates of the top on nets into two or more partitions got a diode"
+} elseif {[llength $guarded] > 0} {
   global_route -start_incremental
   set diodes {}
   foreach {net reader ratio} $guarded {
@@ -168,7 +195,6 @@ if {[llength $guarded] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  keep_diodes_in_groups $diodes
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {

@@ -22,6 +22,9 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+if {[info exists diode_reach]} {
+  place_port_diodes [port_diodes]
+}
 global_route -end_incremental -congestion_report_file $report_dir/route_global_congestion.rpt
 
 # antennas: diodes on global routes, bridges later in detailed routing
