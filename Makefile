@@ -17,6 +17,26 @@ PARTITION := sector
 TOP := coincidence_processor
 LEVELS := $(PARTITION) $(TOP)
 
+# Release 2.0, the row floorplan: the same partition hardened again for a
+# row along the south edge, and a top synthesized from release 1.3.1's
+# sources. Each level names the module that it builds.
+ROW_PARTITION := sector_row
+ROW_TOP := coincidence_processor_row
+ROW_LEVELS := $(ROW_PARTITION) $(ROW_TOP)
+ALL_LEVELS := $(LEVELS) $(ROW_LEVELS)
+MODULE_$(PARTITION) := $(PARTITION)
+MODULE_$(TOP) := $(TOP)
+MODULE_$(ROW_PARTITION) := $(PARTITION)
+MODULE_$(ROW_TOP) := $(TOP)
+
+# The row partition is built from the partition's netlist, and the row top
+# from the patched RTL's (below).
+PATCHED := end_bins
+PATCHED_BUILD := $(BUILD)/$(PATCHED)
+PATCHED_SYNTH := $(PATCHED_BUILD)/synth/$(TOP).v
+NETLIST_$(ROW_PARTITION) := $(BUILD)/$(PARTITION)/synth/$(PARTITION).v
+NETLIST_$(ROW_TOP) := $(PATCHED_SYNTH)
+
 # kit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -39,6 +59,8 @@ sram_gds = $(foreach m,$(1),$(KIT)/sg13g2_sram/gds/$(m).gds)
 # memories of each level
 SRAMS_sector := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAMS_coincidence_processor := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAMS_sector_row := $(SRAMS_sector)
+SRAMS_coincidence_processor_row := $(SRAMS_coincidence_processor)
 
 # the partition's views, which the top takes as a macro
 VIEWS := $(BUILD)/$(PARTITION)/views
@@ -55,11 +77,27 @@ MACRO_LIBS_coincidence_processor = $(call sram_lib,$(SRAMS_coincidence_processor
 MACRO_GDS_sector := $(call sram_gds,$(SRAMS_sector))
 MACRO_GDS_coincidence_processor := $(call sram_gds,$(SRAMS_coincidence_processor)) $(PARTITION_GDS)
 
+# the row partition's views, which the row top takes as a macro
+ROW_VIEWS := $(BUILD)/$(ROW_PARTITION)/views
+ROW_PARTITION_LEF := $(ROW_VIEWS)/$(PARTITION).lef
+ROW_PARTITION_LIB_slow := $(ROW_VIEWS)/$(PARTITION)_func_slow.lib
+ROW_PARTITION_LIB_typ := $(ROW_VIEWS)/$(PARTITION)_func_typ.lib
+ROW_PARTITION_LIB_fast := $(ROW_VIEWS)/$(PARTITION)_func_fast.lib
+ROW_PARTITION_GDS := $(ROW_VIEWS)/$(PARTITION).gds
+MACRO_LEFS_sector_row := $(MACRO_LEFS_sector)
+MACRO_LEFS_coincidence_processor_row := $(call sram_lef,$(SRAMS_coincidence_processor)) $(ROW_PARTITION_LEF)
+MACRO_LIBS_sector_row = $(call MACRO_LIBS_sector,$(1))
+MACRO_LIBS_coincidence_processor_row = $(call sram_lib,$(SRAMS_coincidence_processor),$(1)) $(ROW_PARTITION_LIB_$(1))
+MACRO_GDS_sector_row := $(MACRO_GDS_sector)
+MACRO_GDS_coincidence_processor_row := $(call sram_gds,$(SRAMS_coincidence_processor)) $(ROW_PARTITION_GDS)
+
 # sources and constraints
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_sector ?= constraints/sector_func.sdc
 SDC_coincidence_processor ?= constraints/coincidence_processor_func.sdc
-SDC_INPUTS = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$(1)_*.tcl))
+SDC_sector_row := $(SDC_sector)
+SDC_coincidence_processor_row := $(SDC_coincidence_processor)
+SDC_INPUTS = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$(MODULE_$(1))_*.tcl))
 BLACKBOXES_sector :=
 BLACKBOXES_coincidence_processor := $(PARTITION)
 
@@ -89,14 +127,16 @@ PREVIOUS_route_global := repair_timing
 PREVIOUS_route_detail := route_global
 PREVIOUS_finish := route_detail
 
-.PHONY: all synth place views pictures route $(addprefix route-,$(LEVELS)) signoff ci ci-flow versions clean-flow FORCE
+.PHONY: all synth place views row-views pictures route $(addprefix route-,$(ALL_LEVELS)) signoff ci ci-flow ci-flow-row \
+  versions clean-flow FORCE
 all: place views pictures route
 
 # environment of every stage
 stage_env = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   STDCELL_LIB=$(STDCELL_LIB_$(3)) MACRO_LIBS="$(call MACRO_LIBS_$(1),$(3))" \
-  RC_SETTINGS=$(RC_SETTINGS) SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v
+  RC_SETTINGS=$(RC_SETTINGS) SDC_FILE=$(SDC_$(1)) NETLIST=$(call netlist_of,$(1))
+netlist_of = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 previous_odb = $(if $(PREVIOUS_$(2)),$(BUILD)/$(1)/$(PREVIOUS_$(2)).odb)
 corner_env = FAST_STDCELL_LIB=$(STDCELL_LIB_fast) FAST_MACRO_LIBS="$(call MACRO_LIBS_$(1),fast)" \
@@ -153,24 +193,24 @@ place: $(BUILD)/$(1)/place_detail.odb
 pictures: $(BUILD)/$(1)/$(1).png
 
 # The final stage writes the DEF, netlist and parasitics beside its database.
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/finish.odb
+$(BUILD)/$(1)/final/$(MODULE_$(1)).def: $(BUILD)/$(1)/finish.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/merge_gds.py $(MACRO_GDS_$(1))
+$(BUILD)/$(1)/final/$(MODULE_$(1)).gds: $(BUILD)/$(1)/final/$(MODULE_$(1)).def scripts/merge_gds.py $(MACRO_GDS_$(1))
 	@echo "$(1): GDS"
 	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $$< \
 	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(1)) \
 	  --gds $(STDCELL_GDS) $(MACRO_GDS_$(1)) --map $(LAYER_MAP) --output $$@ \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
 
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_picture.tcl
+$(BUILD)/$(1)/final/$(MODULE_$(1)).png: $(BUILD)/$(1)/final/$(MODULE_$(1)).def scripts/layout_picture.tcl
 	@echo "$(1): routed picture"
 	@DEF_FILE=$$< TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" PICTURE=$$@ \
 	  $(OPENROAD_RUN) scripts/layout_picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
 
-route-$(1): $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).png
+route-$(1): $(BUILD)/$(1)/final/$(MODULE_$(1)).gds $(BUILD)/$(1)/final/$(MODULE_$(1)).png
 route: route-$(1)
 endef
 
@@ -182,30 +222,34 @@ endef
 # views are for hand-off and take the partition's model of their mode.
 MODES := func shift
 views_dir = $(BUILD)/$(1)/views
-model_lib = $(call views_dir,$(1))/$(1)_$(2)_$(3).lib
+model_lib = $(call views_dir,$(1))/$(MODULE_$(1))_$(2)_$(3).lib
 VIEW_LIBS_sector = $(call sram_lib,$(SRAMS_sector),$(2))
 VIEW_LIBS_coincidence_processor = $(call sram_lib,$(SRAMS_coincidence_processor),$(2)) $(call model_lib,$(PARTITION),$(1),$(2))
+VIEW_LIBS_sector_row = $(VIEW_LIBS_sector)
+VIEW_LIBS_coincidence_processor_row = $(call sram_lib,$(SRAMS_coincidence_processor),$(2)) $(call model_lib,$(ROW_PARTITION),$(1),$(2))
 VIEW_INPUTS_sector =
 VIEW_INPUTS_coincidence_processor = $(PARTITION_LEF) $(call model_lib,$(PARTITION),$(1),$(2))
-view_parasitics = $(if $(filter shift,$(2)),$(call model_lib,$(1),func,$(3)) $(call views_dir,$(1))/$(1)_$(3).spef)
+VIEW_INPUTS_sector_row =
+VIEW_INPUTS_coincidence_processor_row = $(ROW_PARTITION_LEF) $(call model_lib,$(ROW_PARTITION),$(1),$(2))
+view_parasitics = $(if $(filter shift,$(2)),$(call model_lib,$(1),func,$(3)) $(call views_dir,$(1))/$(MODULE_$(1))_$(3).spef)
 
 define view_rules
-$(call views_dir,$(1))/$(1)_$(2)_$(3).inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2),$(3)) \
+$(call views_dir,$(1))/$(MODULE_$(1))_$(2)_$(3).inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),$(2),$(3)) \
   $(call view_parasitics,$(1),$(2),$(3))
 	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),views,$(3)) MACRO_LIBS="$(call VIEW_LIBS_$(1),$(2),$(3))" EXTRACTION_RULES=$(EXTRACTION_RULES)' \
 	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl $(ROUTE_HOOKS) \
-	  $(sort constraints/$(1)_$(2).sdc $(call SDC_INPUTS,$(1))) $(BUILD)/$(1)/finish.odb \
+	  $(sort constraints/$(MODULE_$(1))_$(2).sdc $(call SDC_INPUTS,$(1))) $(BUILD)/$(1)/finish.odb \
 	  $(call VIEW_INPUTS_$(1),$(2),$(3)) $(call view_parasitics,$(1),$(2),$(3))
 
-$(call model_lib,$(1),$(2),$(3)): $(call views_dir,$(1))/$(1)_$(2)_$(3).inputs
+$(call model_lib,$(1),$(2),$(3)): $(call views_dir,$(1))/$(MODULE_$(1))_$(2)_$(3).inputs
 	@echo "$(1): $(2) $(3) views"
 	@$(call stage_env,$(1),views,$(3)) MACRO_LIBS="$(call VIEW_LIBS_$(1),$(2),$(3))" \
-	  SDC_FILE=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) PREVIOUS=$(BUILD)/$(1)/finish.odb \
+	  SDC_FILE=constraints/$(MODULE_$(1))_$(2).sdc MODE=$(2) CORNER=$(3) PREVIOUS=$(BUILD)/$(1)/finish.odb \
 	  EXTRACTION_RULES=$(EXTRACTION_RULES) ROUTE_HOOKS=$(ROUTE_HOOKS) VIEWS_DIR=$(call views_dir,$(1)) \
 	  $(PNR_RUN) flow/views.tcl \
 	  > $(call views_dir,$(1))/$(2)_$(3).log 2>&1 || { tail -30 $(call views_dir,$(1))/$(2)_$(3).log; exit 1; }
 endef
-$(foreach l,$(LEVELS),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(l),$(m),$(c))))))
+$(foreach l,$(ALL_LEVELS),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(l),$(m),$(c))))))
 
 # the LEF comes from the functional slow session, the parasitics from the
 # functional session of each corner
@@ -215,18 +259,18 @@ $(foreach c,$(CORNERS),$(eval $(BUILD)/%_$(c).spef: $(BUILD)/%_func_$(c).lib ; @
 
 # Constraints of each mode as written by a session on the routed level
 define sdc_rules
-$(call views_dir,$(1))/$(1)_$(2)_sdc.inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),func,slow)
+$(call views_dir,$(1))/$(MODULE_$(1))_$(2)_sdc.inputs: FORCE $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),func,slow)
 	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(1),sdc,slow)' \
-	  scripts/stamp $$@ flow/write_sdc.tcl flow/common.tcl constraints/$(1)_$(2).sdc \
+	  scripts/stamp $$@ flow/write_sdc.tcl flow/common.tcl constraints/$(MODULE_$(1))_$(2).sdc \
 	  $(call SDC_INPUTS,$(1)) $(BUILD)/$(1)/finish.odb $(call VIEW_INPUTS_$(1),func,slow)
 
-$(call views_dir,$(1))/$(1)_$(2).sdc: $(call views_dir,$(1))/$(1)_$(2)_sdc.inputs
+$(call views_dir,$(1))/$(MODULE_$(1))_$(2).sdc: $(call views_dir,$(1))/$(MODULE_$(1))_$(2)_sdc.inputs
 	@echo "$(1): $(2) constraints"
-	@$(call stage_env,$(1),sdc,slow) SDC_FILE=constraints/$(1)_$(2).sdc PREVIOUS=$(BUILD)/$(1)/finish.odb \
+	@$(call stage_env,$(1),sdc,slow) SDC_FILE=constraints/$(MODULE_$(1))_$(2).sdc PREVIOUS=$(BUILD)/$(1)/finish.odb \
 	  RESULT_SDC=$$@ $(PNR_RUN) flow/write_sdc.tcl > $(call views_dir,$(1))/$(2)_sdc.log 2>&1 \
 	  || { tail -30 $(call views_dir,$(1))/$(2)_sdc.log; rm -f $$@; exit 1; }
 endef
-$(foreach l,$(LEVELS),$(foreach m,$(MODES),$(eval $(call sdc_rules,$(l),$(m)))))
+$(foreach l,$(ALL_LEVELS),$(foreach m,$(MODES),$(eval $(call sdc_rules,$(l),$(m)))))
 
 # Hand-off: for each level its GDS (the top's holds the partitions), final
 # netlist, abstract LEF, a timing model for each mode and corner, the
@@ -264,20 +308,29 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 # what every stage of a level reads besides its netlist
 LEVEL_INPUTS_sector :=
 LEVEL_INPUTS_coincidence_processor := $(PARTITION_LEF) $(PARTITION_LIB_slow)
+LEVEL_INPUTS_sector_row :=
+LEVEL_INPUTS_coincidence_processor_row := $(ROW_PARTITION_LEF) $(ROW_PARTITION_LIB_slow)
 ROUTE_INPUTS_sector :=
 ROUTE_INPUTS_coincidence_processor := $(PARTITION_LIB_fast)
+ROUTE_INPUTS_sector_row :=
+ROUTE_INPUTS_coincidence_processor_row := $(ROW_PARTITION_LIB_fast)
 
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
-$(foreach l,$(LEVELS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l))))))
-$(foreach l,$(LEVELS),$(foreach s,$(ROUTE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(BUILD)/$(l)/synth/$(l).v $(LEVEL_INPUTS_$(l)) $(ROUTE_INPUTS_$(l)) flow/corners.tcl $(ROUTE_HOOKS),$(call corner_env,$(l))))))
-$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+$(foreach l,$(ALL_LEVELS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(call netlist_of,$(l)) $(LEVEL_INPUTS_$(l))))))
+$(foreach l,$(ALL_LEVELS),$(foreach s,$(ROUTE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(call netlist_of,$(l)) $(LEVEL_INPUTS_$(l)) $(ROUTE_INPUTS_$(l)) flow/corners.tcl $(ROUTE_HOOKS),$(call corner_env,$(l))))))
+$(foreach l,$(ALL_LEVELS),$(eval $(call level_rules,$(l))))
 views: $(foreach c,$(CORNERS),$(PARTITION_LIB_$(c)))
+row-views: $(foreach c,$(CORNERS),$(ROW_PARTITION_LIB_$(c))) $(ROW_PARTITION_GDS)
 
 # the partition's layout for the top's GDS
 $(PARTITION_GDS): $(BUILD)/$(PARTITION)/final/$(PARTITION).gds
 	@mkdir -p $(@D)
 	cp $< $@
 views: $(PARTITION_GDS)
+
+$(ROW_PARTITION_GDS): $(BUILD)/$(ROW_PARTITION)/final/$(PARTITION).gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Equivalence of each level's synthesized and scan-stitched netlists to the
 # RTL, with the partition a black box at the top. The stitched netlist is
@@ -324,8 +377,29 @@ check-floorplan-$(1): $(BUILD)/$(1)/place_detail.odb
 	python3 scripts/check_floorplan.py $(BUILD)/$(1)/place_detail.def flow/$(1)/settings.tcl \
 	  $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(1))
 endef
-$(foreach l,$(LEVELS),$(eval $(call floorplan_check_rules,$(l))))
-.PHONY: $(addprefix check-floorplan-,$(LEVELS))
+$(foreach l,$(ALL_LEVELS),$(eval $(call floorplan_check_rules,$(l))))
+.PHONY: $(addprefix check-floorplan-,$(ALL_LEVELS))
+
+# Bad inputs of the row floorplan's checks, each of which must fail
+ROW_CASES := $(BUILD)/checks/row_floorplan_cases
+.PHONY: check-floorplan-row-cases
+check-floorplan-row-cases: $(BUILD)/$(ROW_PARTITION)/place_detail.odb $(BUILD)/$(ROW_TOP)/place_detail.odb
+	rm -rf $(ROW_CASES)
+	python3 tests/cases/make_row_floorplan_cases.py $(BUILD)/$(ROW_PARTITION)/place_detail.def \
+	  flow/$(ROW_PARTITION)/settings.tcl $(BUILD)/$(ROW_TOP)/place_detail.def flow/$(ROW_TOP)/settings.tcl \
+	  $(ROW_PARTITION_LEF) $(ROW_CASES) > /dev/null
+	@for case in $(ROW_CASES)/*; do \
+	  case $$case in \
+	    */partition_*) lefs="$(MACRO_LEFS_$(ROW_PARTITION))" ;; \
+	    *) lefs="$(call sram_lef,$(SRAMS_$(ROW_TOP))) $$case/sector.lef" ;; \
+	  esac; \
+	  echo "$$(basename $$case):"; \
+	  if python3 scripts/check_floorplan.py $$case/place_detail.def $$case/settings.tcl \
+	      $(TECH_LEF) $(STDCELL_LEF) $$lefs > $$case/check.log; then \
+	    echo "  passed, but must fail"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$case/check.log | sed 's/^/  /'; \
+	done
 
 # Antenna ratios of the routed top, each metal judged on the layers made up
 # to it. The router reads the partitions' pins from their abstract, so nets
@@ -344,18 +418,21 @@ check-antennas-$(TOP): $(BUILD)/$(TOP)/final/$(TOP).gds
 ci:
 	scripts/ci
 ci-flow: $(BUILD)/$(PARTITION)/place_detail.odb
+ci-flow-row: $(BUILD)/$(ROW_PARTITION)/place_detail.odb
 
-# Whole sign-off: both levels rebuilt to GDS, then the sign-off command at
-# each level (the partition first) and the project's own checks.
+# Whole sign-off: every level of both products rebuilt to GDS, then the
+# sign-off command at each level (partitions first) and the project's own
+# checks.
 SIGNOFF_JOBS ?= 7
 signoff: route views release-levels
+	@$(MAKE) --no-print-directory PRODUCT=row release-levels
 	JOBS=$(SIGNOFF_JOBS) scripts/signoff_all
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(ALL_LEVELS))
 
 # The released levels: the partition and the top, or the ECO'd top where an
 # ECO is named. Their folders, and those of their sign-off runs, are linked
@@ -369,54 +446,76 @@ RELEASE_SIGNOFF_$(PARTITION) := signoff/$(PARTITION)
 RELEASE_SIGNOFF_$(TOP) := signoff/$(TOP)$(if $(ECO),_$(ECO))
 
 RELEASE_VIEW_LEVELS := $(PARTITION) $(if $(ECO),,$(TOP))
-release-levels: route views $(if $(ECO),eco) \
+RELEASE_PREREQUISITES := route views $(if $(ECO),eco)
+
+# Release 2.0 with PRODUCT=row: the row levels under their modules' names,
+# for the same hand-off and checks
+ifeq ($(PRODUCT),row)
+RELEASE_LEVELS := $(BUILD)/release_row
+RELEASE_SIGNOFF := $(BUILD)/release_row_signoff
+RELEASE_FOLDER_$(PARTITION) := $(ROW_PARTITION)
+RELEASE_FOLDER_$(TOP) := $(ROW_TOP)
+RELEASE_SIGNOFF_$(PARTITION) := signoff/$(ROW_PARTITION)
+RELEASE_SIGNOFF_$(TOP) := signoff/$(ROW_TOP)
+RELEASE_VIEW_LEVELS := $(ROW_LEVELS)
+RELEASE_PREREQUISITES := route-$(ROW_PARTITION) route-$(ROW_TOP) row-views
+HANDOFF := $(BUILD)/handoff_row
+MODEL_CHECK := $(BUILD)/model_check_row
+endif
+
+release-levels: $(RELEASE_PREREQUISITES) \
   $(foreach l,$(RELEASE_VIEW_LEVELS),$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(l),$(m),$(c))))) \
-  $(foreach l,$(RELEASE_VIEW_LEVELS),$(foreach m,$(MODES),$(call views_dir,$(l))/$(l)_$(m).sdc))
+  $(foreach l,$(RELEASE_VIEW_LEVELS),$(foreach m,$(MODES),$(call views_dir,$(l))/$(MODULE_$(l))_$(m).sdc))
 	@mkdir -p $(RELEASE_LEVELS) $(RELEASE_SIGNOFF)
 	@$(foreach l,$(LEVELS),ln -sfn ../$(RELEASE_FOLDER_$(l)) $(RELEASE_LEVELS)/$(l) && \
 	  ln -sfn ../$(RELEASE_SIGNOFF_$(l)) $(RELEASE_SIGNOFF)/$(l) &&) true
 	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true
 
-# An ECO on the routed top, named by ECO (eco/$(ECO).patch, applied to a copy
-# of rtl/ and tb/, so that rtl/ still builds the frozen database, and
-# eco/$(ECO).py, which writes its gates for the layout's spare cells). ECO
-# is set at the head of this file.
-ifneq ($(ECO),)
-ECO_BUILD := $(BUILD)/$(ECO)
-ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCH := eco/$(ECO).patch
+# Release 1.3.1's sources: release 1.3's RTL and bench with the patch
+# eco/end_bins.patch, applied to a copy so that rtl/ still builds release
+# 1.3. The ECO end_bins and the row top are built from them.
+PATCHED_SOURCES := $(PATCHED_BUILD)/src
+PATCHED_PATCH := eco/$(PATCHED).patch
 
-$(ECO_BUILD)/src.inputs: FORCE
-	@scripts/stamp $@ $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst))
+$(PATCHED_BUILD)/src.inputs: FORCE
+	@scripts/stamp $@ $(PATCHED_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst))
 
-$(ECO_SOURCES)/applied: $(ECO_BUILD)/src.inputs
-	@echo "$(ECO): sources"
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	@cp -r rtl tb $(ECO_SOURCES)/
-	@patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_PATCH)
+$(PATCHED_SOURCES)/applied: $(PATCHED_BUILD)/src.inputs
+	@echo "$(PATCHED): sources"
+	@rm -rf $(PATCHED_SOURCES) && mkdir -p $(PATCHED_SOURCES)
+	@cp -r rtl tb $(PATCHED_SOURCES)/
+	@patch -s -p1 --no-backup-if-mismatch -d $(PATCHED_SOURCES) < $(PATCHED_PATCH)
 	@touch $@
 
 .PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/applied
+eco-sources: $(PATCHED_SOURCES)/applied
 
 # synthesis of the patched RTL, with the same script and settings
-ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
-ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+PATCHED_RTL = $(sort $(wildcard $(PATCHED_SOURCES)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(PATCHED_SOURCES)/rtl/*.sv)))
 
-$(ECO_BUILD)/synth.inputs: FORCE $(ECO_SOURCES)/applied
+$(PATCHED_BUILD)/synth.inputs: FORCE $(PATCHED_SOURCES)/applied
 	@STAMP_TEXT="$(SYNTH_RUN) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(BLACKBOXES_$(TOP))" \
-	  scripts/stamp $@ $(SYNTH_SCRIPT) tools/tools.mk $(ECO_RTL) $(call SDC_INPUTS,$(TOP))
+	  scripts/stamp $@ $(SYNTH_SCRIPT) tools/tools.mk $(PATCHED_RTL) $(call SDC_INPUTS,$(TOP))
 
-$(ECO_SYNTH): $(ECO_BUILD)/synth.inputs
+$(PATCHED_SYNTH): $(PATCHED_BUILD)/synth.inputs
 	@mkdir -p $(@D)
-	@echo "$(ECO): synthesis of the patched RTL"
+	@echo "$(PATCHED): synthesis of the patched RTL"
 	@SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@ THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) \
 	  STDCELL_SLOW_LIB=$(STDCELL_LIB_slow) MACRO_SLOW_LIBS="$(call sram_lib,$(SRAMS_$(TOP)),slow)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
-	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_RTL="$(ECO_RTL)" \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_RTL="$(PATCHED_RTL)" \
 	  SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_SDC=$(SDC_$(TOP)) \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@scripts/cell_counts $@ $(STDCELL_LEF) $(call sram_lef,$(SRAMS_$(TOP))) > $(@D)/cell_counts.rpt
+
+# An ECO on the routed top, named by ECO (eco/$(ECO).patch, applied to a copy
+# of rtl/ and tb/ as above, and eco/$(ECO).py, which writes its gates for the
+# layout's spare cells). ECO is set at the head of this file, and the ECO
+# end_bins is the only one whose sources are built.
+ifneq ($(ECO),)
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_SOURCES := $(PATCHED_SOURCES)
+ECO_SYNTH := $(PATCHED_SYNTH)
 
 # Registers whose next state the patch changes, by an equivalence run of the
 # released and the patched synthesized netlists, with each new register a
@@ -457,6 +556,11 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
 	@echo "$(ECO): ECO stage on the routed top"
 	@$(ECO_STAGE_ENV) PREVIOUS=$(BUILD)/$(TOP)/finish.odb RESULT=$@ \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+
+# The ECO stage's own stops, each on a bad patch made from the routed top
+.PHONY: check-eco-stops
+check-eco-stops: $(BUILD)/$(TOP)/finish.odb
+	THREADS=$(THREADS) scripts/run_eco_stops --build $(BUILD)/eco_stops
 
 ECO_FINISH_ENV = $(call stage_env,$(TOP),finish,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD)
 $(ECO_BUILD)/finish.inputs: FORCE $(ECO_BUILD)/eco.odb

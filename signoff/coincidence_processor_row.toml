@@ -17,10 +17,11 @@ figure = "power_mw"
 max = 131.7
 
 # the row floorplan's outline, derived in the specification (Row floorplan,
-# Top): a die of 4216.32 x 2944.62 um
+# Top): a die of 4216.32 x 2986.20 um, with the banks in one row along the
+# north edge
 [[goal]]
 figure = "die_area_um2"
-max = 12415500
+max = 12590800
 
 [files]
 synth = "build/end_bins/synth/coincidence_processor.v"
