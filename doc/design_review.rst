@@ -524,9 +524,11 @@ files for sizes, layers and obstructions.
        2.7 ns, and 2.1 mm from the release store costs about 0.9 ns, so the
        budget fails once the insertion passes about 3.6 ns.
      - low
-     - The pins sit on the east edge level with the band between the bank
-       rows, their output registers beside them, and the specification
-       states the insertion limit of about 3.6 ns at those registers.
+     - The pins sit on the east edge with their output registers beside
+       them, and the specification states the insertion limit of about
+       3.6 ns at those registers. They stood first at the band between two
+       rows of banks, which overflowed at global route (run r16), and now
+       stand below the single row of banks.
      - sign-off's port budgets of the row top, run r17
    * - F8
      - The link row's 76 buffers are 1,557 um or more from the nearest

@@ -841,18 +841,20 @@ fence, as the base's spine does.
 
 The north region holds the top's cells and the histogram banks at 52%:
 (788,351 + 1,055,785) um2 / 0.52 = 3.55 mm2, over the core's width of
-4196.16 um that is 846.72 um (224 rows). The banks form a 2x2 block at the
-north-east corner, two side by side on the north edge with their pins
-facing south and two below them facing north, 1,578.96 x 763.64 um with a
-90.72 um band between the pin edges. Their bank logic lies in that band and
-on the block's west side. The triple and drain pins sit on the east edge
-level with the band between the two rows of banks, and their output
-registers beside them. The output budget of 4.5 ns leaves 10 - 0.3 - 4.5 =
-5.2 ns for the clock's insertion at those registers, their clock-to-output
-and the wire to the pin, so their insertion must stay under about 3.6 ns
-(against 5.1 ns for the domain). The triple path and release store lie in
-the middle, above the boundary between sectors 1 and 2, and control lies
-at the north-west with the AXI pins above it.
+4196.16 um that is 846.72 um (224 rows). The banks stand in one row along
+the north edge, flush with the east edge, with their pins facing south and
+their bank logic under each bank. The row is 3,197.92 um long (20 um between
+banks for their halos), so 978 um remain at the north-west for control, with
+the AXI pins above it. A 2x2 block of banks at the north-east corner, with
+its bank logic in a 90.72 um band between the two rows and the triple and
+drain pins at that band, overflowed the band at the first global route
+(run r16): four banks' pins and the triple and drain wires met in 90 um.
+The triple and drain pins sit on the east edge below the banks, and their
+output registers beside them. The output budget of 4.5 ns leaves 10 - 0.3
+- 4.5 = 5.2 ns for the clock's insertion at those registers, their
+clock-to-output and the wire to the pin, so their insertion must stay under
+about 3.6 ns (against 5.1 ns for the domain). The triple path and release
+store lie in the middle, above the boundary between sectors 1 and 2.
 
 =====================  ===============  ====================================
 Quantity               Value            From
@@ -874,15 +876,17 @@ whole top              67.2%            top cells, banks and partitions
 Clocks and grid
 ---------------
 
-``cclk`` enters at the middle of the north edge. Its tree reaches the
-aclk gate and the triple path near the entry, the banks at the north-east,
-and the partitions' ``cclk`` pins on their north edges across the band.
-The farthest pin, sector 0's, lies about 1.6 mm west and 1.3 mm south of the
-entry, about as far as sector 3's pin was in release 1.3, so we expect an
-insertion delay close to release 1.3's 2.7 ns against 5.1 ns, and skew
-under 0.2 ns against 0.7 ns. Each ``sclkN`` enters on the south edge under
-its partition and drives only that partition's ``sclk`` pin, through one
-buffer in the link row, so its insertion stays near release 1.3's 1.0 ns.
+``cclk`` and ``rst_n`` enter on the north edge at the west end of the
+banks, about 1.0 mm from the west edge, where their wires come down clear
+of the banks and next to control and the aclk gate. The tree reaches the
+triple path, the banks along the north edge, and the partitions' ``cclk``
+pins on their north edges across the band. The farthest pin, sector 3's,
+lies about 2.7 mm east and 1.3 mm south of the entry, 4.0 mm in all against
+about 2.9 mm in release 1.3, so we expect an insertion delay of about 3.1 to
+3.4 ns against 5.1 ns, and skew under 0.3 ns against 0.7 ns. Each
+``sclkN`` enters on the south edge under its partition and drives only
+that partition's ``sclk`` pin, through one buffer in the link row, so its
+insertion stays near release 1.3's 1.0 ns.
 
 The grid is that of release 1.3: Metal1 rails, TopMetal1 straps of 2.2 um,
 VDD and VSS each at a 75.6 um pitch, and Metal5 straps over the SRAMs. The
