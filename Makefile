@@ -401,21 +401,24 @@ check-floorplan-row-cases: $(BUILD)/$(ROW_PARTITION)/place_detail.odb $(BUILD)/$
 	  grep '^FAIL' $$case/check.log | sed 's/^/  /'; \
 	done
 
-# The row top's first placement: the worst paths into and out of the band's
-# boundary registers, and a congestion map of the placement's global route
+# The row levels' first placement: the worst paths into and out of the row
+# top's band of boundary registers, and a congestion map of each level's
+# placement from its global route
 .PHONY: row-placement-figures
-row-placement-figures: $(BUILD)/$(ROW_TOP)/reports/band_paths.rpt $(BUILD)/$(ROW_TOP)/congestion.png
+row-placement-figures: $(BUILD)/$(ROW_TOP)/reports/band_paths.rpt \
+  $(foreach l,$(ROW_LEVELS),$(BUILD)/$(l)/congestion.png)
 $(BUILD)/$(ROW_TOP)/reports/band_paths.rpt: $(BUILD)/$(ROW_TOP)/place_detail.odb scripts/band_paths.tcl
 	@echo "$(ROW_TOP): band paths"
 	@$(call stage_env,$(ROW_TOP),band_paths,slow) PREVIOUS=$< REGION=band COUNT=20 REPORT=$@ \
 	  $(PNR_RUN) scripts/band_paths.tcl > $(BUILD)/$(ROW_TOP)/band_paths.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(ROW_TOP)/band_paths.log; rm -f $@; exit 1; }
-$(BUILD)/$(ROW_TOP)/congestion.png: $(BUILD)/$(ROW_TOP)/place_detail.odb scripts/congestion_picture.py
-	@echo "$(ROW_TOP): congestion map"
-	@$(PYTHON_KLAYOUT) scripts/congestion_picture.py --def $(BUILD)/$(ROW_TOP)/place_detail.def \
-	  --lef $(MACRO_LEFS_$(ROW_TOP)) --congestion $(BUILD)/$(ROW_TOP)/reports/congestion.rpt --picture $@ \
-	  > $(BUILD)/$(ROW_TOP)/reports/congestion_map.rpt || { rm -f $@; exit 1; }
-	@cat $(BUILD)/$(ROW_TOP)/reports/congestion_map.rpt
+$(foreach l,$(ROW_LEVELS),$(BUILD)/$(l)/congestion.png): $(BUILD)/%/congestion.png: $(BUILD)/%/place_detail.odb \
+  scripts/congestion_picture.py
+	@echo "$*: congestion map"
+	@$(PYTHON_KLAYOUT) scripts/congestion_picture.py --def $(BUILD)/$*/place_detail.def \
+	  --lef $(MACRO_LEFS_$*) --congestion $(BUILD)/$*/reports/congestion.rpt --picture $@ \
+	  > $(BUILD)/$*/reports/congestion_map.rpt || { rm -f $@; exit 1; }
+	@cat $(BUILD)/$*/reports/congestion_map.rpt
 
 # Antenna ratios of the routed top, each metal judged on the layers made up
 # to it. The router reads the partitions' pins from their abstract, so nets

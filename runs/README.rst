@@ -301,3 +301,23 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.043 million (cells)
+   * - r16
+     - 829cb9b
+     - sector_row
+     - first placement of the row floorplan (release 2.0)
+     - +0.525
+     - 0
+     - not timed
+     - 85 (after the router's iterations)
+     - not routed
+     - 909,051 (with SRAMs)
+   * - r16
+     - 829cb9b
+     - coincidence_processor_row
+     - first placement of the row floorplan (release 2.0)
+     - +0.640
+     - 0
+     - not timed
+     - 147 (after the router's iterations)
+     - not routed
+     - 2,055,920 (outside the partitions, with banks)
