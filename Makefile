@@ -447,6 +447,16 @@ signoff: route views release-levels
 	@$(MAKE) --no-print-directory PRODUCT=row release-levels
 	JOBS=$(SIGNOFF_JOBS) scripts/signoff_all
 
+# The kit's extra DRC rules on a level's routed GDS, from a copy of its
+# sign-off configuration that turns them on (make extra-drc-LEVEL): the
+# drc check alone, on one core each, outside make signoff for its time.
+EXTRA_DRC := $(BUILD)/extra_drc
+extra-drc-%: FORCE
+	@mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(EXTRA_DRC)/$*.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/$*.toml
+	signoff run $(EXTRA_DRC)/$*.toml --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_DRC)/$*
+
 versions:
 	@$(TOOL_VERSIONS)
 
