@@ -896,3 +896,34 @@ and are drawn across them, and every strap of the top is a supply pin, so
 the chip feeds the partitions from above. The link row's rails are crossed
 by the straps of both nets. The IR-drop limit of 2% per rail is shared as 1%
 in the partition and 1% in the top.
+
+Spare cells
+-----------
+
+Both row levels keep release 1.3's spare mix, groups and ties (*Spare
+cells* above); only their places follow the new floorplans. The link row
+holds none. The figures are the spare stage's report at global placement
+and the cell counts at the end of the flow, of the build judged in run
+r17:
+
+=======================================  ================  ================
+Figure                                   sector_row        Top (row)
+=======================================  ================  ================
+groups on sclk or aclk, and on cclk      8 and 22          6 and 34
+spare gates and flops                    450 and 11        600 and 14
+tie cells                                131               174
+share of the level's cells               1.05% of 43,748   1.07% of 57,242
+farthest cell from a group (um)          405               711
+its wire at the slow corner              839 ohm, 70.0 fF  1,474 ohm,
+                                                           123.1 fF
+farthest register from a spare flop      809 and 612       215 and 984
+of its clock, sclk or aclk and cclk
+(um)
+=======================================  ================  ================
+
+The partition is narrower and taller than release 1.3's, so its farthest
+cell lies 405 um from a group against 338, and an ``sg13g2_inv_1`` driving
+that wire adds about 0.24 ns. The top's farthest cell is the tie cell of
+sector 0's ``sector_id`` at the band's west end, 711 um from the nearest
+group, which no fix changes; the link row's buffers are served by the
+partitions' spares, as *Top* says.

@@ -66,9 +66,12 @@ pixels by ImageMagick's ``convert``.
 
 At the top, the congested cells lie at the north edge west of the first
 bank, where the AXI, ``cclk`` and ``rst_n`` pins come down beside the bank
-into control (Metal2, vertical). The band and the link row show none. In
-the partition they are single cells over the logic, and a strip on Metal2
-along the west end of the upper FIFO half.
+into control (Metal2, vertical). The band and the link row show none
+(review rows F3 and F5). In the partition they are single cells over the
+logic and a strip on Metal2 along the west end of the upper FIFO SRAM
+(``u_fifo.u_low``); the table's south band of 16 rows, which carries its
+signal wires east under it to the corridor (review row F4), shows one
+congested cell at each of its ends.
 
 The placed levels:
 
