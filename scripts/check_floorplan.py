@@ -1208,6 +1208,20 @@ class Level:
                     f"tall ({cells:.0f} um2 cells, {macros:.0f} um2 banks, {area:.0f} um2), "
                     f"target {low:.2f} to {high:.2f}")
 
+        # The band's fence is the band of the settings: from the partitions'
+        # north edge up by band_height, across the core.
+        if "band" not in self.design.regions:
+            report.line(False, "band fence", "the DEF has no region named band")
+        else:
+            boxes = self.design.regions["band"][0]
+            span = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                    max(box[2] for box in boxes), max(box[3] for box in boxes))
+            report.line(span == (self.core[0], row_top, self.core[2], band_top), "band fence",
+                        f"fence from {self.microns(span[1]):.2f} to {self.microns(span[3]):.2f} um across "
+                        f"{self.microns(span[0]):.2f} to {self.microns(span[2]):.2f} um; the settings' band "
+                        f"{self.microns(row_top):.2f} to {self.microns(band_top):.2f} um across the core "
+                        f"{self.microns(self.core[0]):.2f} to {self.microns(self.core[2]):.2f} um")
+
         # The band and the link row are sized by their tracks, so only their
         # cells are counted. Nothing stands in the channels.
         report.line(not beside, "routing regions",
