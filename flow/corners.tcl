@@ -504,3 +504,48 @@ proc place_diodes_beside {pairs} {
   global_connect
   return $new
 }
+
+# Where the settings give empty_channel_rows, rows in the channels between
+# partitions placed side by side, added once the level is filled so that
+# they hold nothing. OpenROAD's check_placement, which sign-off runs, stops
+# with a vector range error on a core where a band of row positions has no
+# row at all, as the row top's partition row had. Returns the rows added.
+proc add_channel_rows {} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $::partition_cell} {
+      lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set partitions [lsort -integer -index 0 $partitions]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+  lassign [lindex $rows 0] first_y first_row
+  set site [$first_row getSite]
+  set width [$site getWidth]
+  set height [$site getHeight]
+  set core_x [[$block getCoreArea] xMin]
+  set first_orient [$first_row getOrient]
+  set other_orient [expr {$first_orient eq "R0" ? "MX" : "R0"}]
+  set added 0
+  for {set k 0} {$k < [llength $partitions] - 1} {incr k} {
+    set left [lindex $partitions $k 1]
+    set right [lindex $partitions [expr {$k + 1}] 1]
+    set start [expr {$core_x + (([[$left getBBox] xMax] - $core_x + $width - 1) / $width) * $width}]
+    set sites [expr {([[$right getBBox] xMin] - $start) / $width}]
+    if {$sites <= 0} {
+      continue
+    }
+    set box [$left getBBox]
+    for {set y [$box yMin]} {$y + $height <= [$box yMax]} {incr y $height} {
+      if {($y - $first_y) % $height != 0} {
+        error "the partitions' rows are not on the core's row grid at y = [microns $y] um"
+      }
+      set orient [expr {(($y - $first_y) / $height) % 2 == 0 ? $first_orient : $other_orient}]
+      odb::dbRow_create $block channel_row_${k}_$added $site $start $y $orient HORIZONTAL $sites $width
+      incr added
+    }
+  }
+  puts "$added empty rows in the channels between partitions"
+  return $added
+}

@@ -9,6 +9,9 @@ file mkdir $final_dir
 
 # IHP's decap cells break rule M1.b, so the rows get plain fillers only.
 filler_placement $filler_cells
+if {[info exists empty_channel_rows] && $empty_channel_rows} {
+  add_channel_rows
+}
 global_connect
 check_placement -verbose
 check_supplies

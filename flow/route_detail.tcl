@@ -115,8 +115,11 @@ if {[llength $crowded] > 0} {
 # driver's diffusion there: one such buffer input read 203.9 of 200 on
 # Metal5 at sign-off while the router counted it protected. Each gate of the
 # top on these nets whose ratio on a metal, as the router sums it, lies over
-# the margin gets a diode beside it.
+# the margin gets a diode beside it. Where the settings give diode_reach,
+# nets into one partition count as well: on the row top a band register's
+# scan input on a net into sector 1 read 194.2 by etch step on Metal3.
 set limit_ratio [expr {200.0 * (1.0 - $antenna_margin / 100.0)}]
+set least_blocks [expr {[info exists diode_reach] ? 1 : 2}]
 set guarded {}
 foreach net [[ord::get_db_block] getNets] {
   set blocks 0
@@ -125,7 +128,7 @@ foreach net [[ord::get_db_block] getNets] {
       incr blocks
     }
   }
-  if {$blocks < 2 || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= $fanout_limit} {
+  if {$blocks < $least_blocks || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= $fanout_limit} {
     continue
   }
   check_antennas -verbose -net [$net getName] -report_file $report_dir/route_detail_partition_net.rpt
@@ -177,7 +180,7 @@ if {[llength $guarded] > 0 && [info exists diode_reach]} {
   set diodes [place_diodes_beside $pairs]
   global_route -end_incremental
   detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
-  puts "[llength $diodes] gates of the top on nets into two or more partitions got a diode"
+  puts "[llength $diodes] gates of the top on nets into partitions got a diode"
 } elseif {[llength $guarded] > 0} {
   global_route -start_incremental
   set diodes {}

@@ -125,3 +125,8 @@ set routed_hold_margin 0.03
 # does.
 set capacitance_scale {slow 1.12 fast 0.88}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Empty rows in the three channels, added after fill (add_channel_rows):
+# sign-off's placement check stopped with a range error on the partition
+# row, 422 row positions with no row (run r17).
+set empty_channel_rows 1
