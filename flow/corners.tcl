@@ -468,8 +468,9 @@ proc port_diodes {} {
 # 21 to 27 um from their gates, among the partition's output buffers. A
 # fenced gate's diode joins the gate's group, so that it may stand in the
 # fence: outside it, legalization moved diodes out of release 1.3's spine,
-# up to 407 um away. A gate with no free site within diode_reach gets no
-# diode, and its net is left to the bridges. Within a global route's
+# up to 407 um away. A gate with no free site within diode_reach, or on a
+# net at the fanout limit, gets no diode, and its net is left to the
+# bridges. Within a global route's
 # incremental session. Returns the new diodes.
 proc place_diodes_beside {pairs} {
   set block [ord::get_db_block]
@@ -477,7 +478,15 @@ proc place_diodes_beside {pairs} {
   set occupancy [row_occupancy]
   set new {}
   set crowded {}
+  set loads [dict create]
   foreach {net iterm} $pairs {
+    if {![dict exists $loads $net]} {
+      dict set loads $net [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    }
+    if {[dict get $loads $net] >= $::fanout_limit} {
+      lappend crowded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -486,6 +495,7 @@ proc place_diodes_beside {pairs} {
       lappend crowded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       continue
     }
+    dict incr loads $net
     set diode [odb::dbInst_create $block $master routed_diode_[llength [diodes]]]
     lappend new $diode
     [$diode findITerm A] connect $net
@@ -499,10 +509,74 @@ proc place_diodes_beside {pairs} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "[llength $new] diodes placed beside their gates, [llength $crowded] gates without a free site\
-    within $::diode_reach um left to the bridges: [lrange $crowded 0 9]"
+  puts "[llength $new] diodes placed beside their gates, [llength $crowded] gates on nets at the fanout\
+    limit or without a free site within $::diode_reach um left to the bridges: [lrange $crowded 0 9]"
   global_connect
   return $new
+}
+
+# The top's gates on nets into at least least_blocks partitions whose ratio
+# on a metal, as the router sums it, lies over limit_ratio: a list of net,
+# gate and ratio. Nets at the fanout limit are left out, since a diode
+# would break it. The router's report of each net is written to report.
+proc partition_net_gates {least_blocks limit_ratio report} {
+  set guarded {}
+  foreach net [[ord::get_db_block] getNets] {
+    set blocks 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        incr blocks
+      }
+    }
+    if {$blocks < $least_blocks || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= $::fanout_limit} {
+      continue
+    }
+    check_antennas -verbose -net [$net getName] -report_file $report
+    set in [open $report]
+    set pin ""
+    set layer ""
+    set worst [dict create]
+    foreach line [split [read $in] \n] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+        continue
+      }
+      if {[string match Metal* $layer] && [regexp {Cumulative area ratio:\s+([-\d.]+)} $line -> ratio]} {
+        if {![dict exists $worst $pin] || $ratio > [dict get $worst $pin]} {
+          dict set worst $pin $ratio
+        }
+      }
+    }
+    close $in
+    dict for {pin ratio} $worst {
+      set reader [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$reader ne "NULL" && ![[$reader getMaster] isBlock] && $ratio > $limit_ratio} {
+        lappend guarded $net $reader $ratio
+      }
+    }
+  }
+  return $guarded
+}
+
+# whether a diode of the pin's net stands within diode_reach of the pin
+proc has_diode_within_reach {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne $::antenna_cell} {
+      continue
+    }
+    set diode [$other getBBox]
+    set dx [expr {max([$diode xMin] - $x, $x - [$diode xMax], 0)}]
+    set dy [expr {max([$diode yMin] - $y, $y - [$diode yMax], 0)}]
+    if {[microns [expr {$dx + $dy}]] <= $::diode_reach} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Where the settings give empty_channel_rows, rows in the channels between

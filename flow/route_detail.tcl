@@ -38,6 +38,42 @@ if {[info exists diode_reach]} {
   }
 }
 
+# Where the settings give diode_reach, the top's gates on nets into
+# partitions (below) get their diodes first, so that the antenna rounds
+# that follow judge the nets routed again with them: a diode's net routed
+# after the rounds left another gate of it at 193.4 by etch step on Metal2,
+# with the diode joined only from Metal3. Nets into one partition or SRAM
+# count as well, since on the row top a band register's scan input on a net
+# into sector 1 read 194.2 on Metal3. Up to three rounds, each for the
+# gates over the margin with no diode of their net within reach; highest
+# ratios first, and no net over the fanout limit (place_diodes_beside).
+if {[info exists diode_reach]} {
+  set limit_ratio [expr {200.0 * (1.0 - $antenna_margin / 100.0)}]
+  for {set round 1} {$round <= 3} {incr round} {
+    set guarded [partition_net_gates 1 $limit_ratio $report_dir/route_detail_partition_net.rpt]
+    set pairs {}
+    foreach {net reader ratio} [join [lsort -real -decreasing -index 2 [lmap {net reader ratio} $guarded {list $net $reader $ratio}]]] {
+      foreach iterm [$reader getITerms] {
+        if {[$iterm getNet] eq $net && [$iterm isInputSignal] && ![has_diode_within_reach $iterm]} {
+          lappend pairs $net $iterm
+          break
+        }
+      }
+    }
+    if {[llength $pairs] == 0} {
+      break
+    }
+    global_route -start_incremental
+    set diodes [place_diodes_beside $pairs]
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
+    puts "nets into macros, round $round: [llength $diodes] gates got a diode"
+    if {[llength $diodes] == 0} {
+      break
+    }
+  }
+}
+
 # The router avoids antennas only up to the kit's limit. Nets above the
 # limit less antenna_margin get diodes on their routed wires and are routed
 # again, for up to three rounds. Bridges lift wire onto Metal5, where
@@ -116,72 +152,12 @@ if {[llength $crowded] > 0} {
 # Metal5 at sign-off while the router counted it protected. Each gate of the
 # top on these nets whose ratio on a metal, as the router sums it, lies over
 # the margin gets a diode beside it. Where the settings give diode_reach,
-# nets into one partition count as well: on the row top a band register's
-# scan input on a net into sector 1 read 194.2 by etch step on Metal3.
+# this comes before the antenna rounds (above).
 set limit_ratio [expr {200.0 * (1.0 - $antenna_margin / 100.0)}]
-set least_blocks [expr {[info exists diode_reach] ? 1 : 2}]
-set guarded {}
-foreach net [[ord::get_db_block] getNets] {
-  set blocks 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
-      incr blocks
-    }
-  }
-  if {$blocks < $least_blocks || [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= $fanout_limit} {
-    continue
-  }
-  check_antennas -verbose -net [$net getName] -report_file $report_dir/route_detail_partition_net.rpt
-  set in [open $report_dir/route_detail_partition_net.rpt]
-  set pin ""
-  set layer ""
-  set worst [dict create]
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      continue
-    }
-    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
-      continue
-    }
-    if {[string match Metal* $layer] && [regexp {Cumulative area ratio:\s+([-\d.]+)} $line -> ratio]} {
-      if {![dict exists $worst $pin] || $ratio > [dict get $worst $pin]} {
-        dict set worst $pin $ratio
-      }
-    }
-  }
-  close $in
-  dict for {pin ratio} $worst {
-    set reader [[ord::get_db_block] findInst [file dirname $pin]]
-    if {$reader ne "NULL" && ![[$reader getMaster] isBlock] && $ratio > $limit_ratio} {
-      lappend guarded $net $reader $ratio
-    }
-  }
+if {![info exists diode_reach]} {
+  set guarded [partition_net_gates 2 $limit_ratio $report_dir/route_detail_partition_net.rpt]
 }
-if {[llength $guarded] > 0 && [info exists diode_reach]} {
-  global_route -start_incremental
-  # highest ratios first, and no net over the fanout limit
-  set loads [dict create]
-  set pairs {}
-  foreach {net reader ratio} [join [lsort -real -decreasing -index 2 [lmap {net reader ratio} $guarded {list $net $reader $ratio}]]] {
-    if {![dict exists $loads $net]} {
-      dict set loads $net [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
-    }
-    if {[dict get $loads $net] >= $fanout_limit} {
-      continue
-    }
-    foreach iterm [$reader getITerms] {
-      if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {
-        lappend pairs $net $iterm
-        dict incr loads $net
-        break
-      }
-    }
-  }
-  set diodes [place_diodes_beside $pairs]
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
-  puts "[llength $diodes] gates of the top on nets into partitions got a diode"
-} elseif {[llength $guarded] > 0} {
+if {![info exists diode_reach] && [llength $guarded] > 0} {
   global_route -start_incremental
   set diodes {}
   foreach {net reader ratio} $guarded {
