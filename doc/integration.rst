@@ -2,12 +2,124 @@
 Coincidence processor: integration notes
 ==========================================
 
-The coincidence processor is delivered as a hard block of 4,005.60 by
-2,933.28 um that contains four hardened sector partitions. This note gives
-the chip top what the block needs around it and what it guarantees. All
-figures come from the release 1.3 and 1.3.1 runs r14 and r15 (commit
-aa6bed2) unless another run is named; release 1.3.1's top gives the same
-figures as release 1.3's unless one is given for each.
+The coincidence processor is delivered in two floorplans of the same
+function, each a hard block that contains four hardened sector partitions:
+
+- release 1.3.1, 4,005.60 by 2,933.28 um, with the partitions in a column
+  along the west edge and the links from the west;
+- release 2.0, 4,216.32 by 2,986.20 um, with the partitions in a row along
+  the south edge and the links from the south, for a chip whose link
+  receivers lie south of the block (*Release 2.0* below).
+
+This note gives the chip top what the block needs around it and what it
+guarantees. Figures of release 1.3.1 come from the release 1.3 and 1.3.1
+runs r14 and r15 (commit aa6bed2) unless another run is named; release
+1.3.1's top gives the same figures as release 1.3's unless one is given
+for each. Figures of release 2.0 come from run r17. Sections after
+*Release 2.0* describe release 1.3.1; release 2.0 differs from it only as
+its own section says.
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.3.1's function, registers, ports, clocks, modes
+and constraints, built from release 1.3.1's sources from RTL to GDS on the
+row floorplan of the specification (*Row floorplan (release 2.0)*). Its
+levels are ``sector_row`` (module ``sector``) and
+``coincidence_processor_row`` (module ``coincidence_processor``); the hand-off
+files carry the modules' names, as release 1.3.1's do.
+
+Outline and partitions
+----------------------
+
+The die is 4,216.32 by 2,986.20 um (12.59 mm2, ratio 1.41), the core
+4,196.16 by 2,963.52 um. From the south edge up it holds a link row of
+37.80 um, the row of the four partitions (each 1,020.60 by 1,595.16 um,
+sector 0 at the west, at steps of 1,058.40 um with channels of 37.80 um),
+a band of 483.84 um for the wires between sectors, and the north region
+with the histogram banks in one row along the north edge.
+
+Ports
+-----
+
+Every signal pin is on Metal2 to Metal5 at the die's edge; the budgets and
+clocks are those of release 1.3.1 (*Ports* below). Places are the pins'
+positions along their edge, from the south-west corner:
+
+==================================  ======  ===============  ===========================================
+Ports                               Side    Layer            Place (um)
+==================================  ======  ===============  ===========================================
+``sclk<k>``, ``link<k>_data``,      south   Metal2, Metal4   under sector k: sector 0 at x = 812.6 to
+``_valid``, ``_up``                                          829.0, each further sector 1,058.40 east
+``axi_*``                           north   Metal2, Metal4   x = 10.6 to 958.1, west of the banks
+``cclk``, ``rst_n``, ``aclk_phase`` north   Metal2, Metal4   x = 996.5 to 997.4, at the banks' west end
+``triple_data``, ``_valid``         east    Metal3, Metal5   y = 2,322 to 2,602, below the banks
+``drain_data``, ``_valid``,         east    Metal3, Metal5   y = 2,481 to 2,544
+``drain_ready``
+``scan_in``, ``scan_out``,          west    Metal3, Metal5   y = 2,129 to 2,953, north of the band
+``scan_en``, ``test_mode``
+==================================  ======  ===============  ===========================================
+
+Each link's buffers stand in the link row between the link's pins and its
+partition's pins, and each ``sclk<k>`` drives only its partition.
+
+Power
+-----
+
+The grid is release 1.3.1's: Metal1 rails, TopMetal1 straps of 2.20 um,
+VDD and VSS each at a 75.60 um pitch (56 VDD and 55 VSS straps across the
+die, and short VDD straps in the three channels at the link row and the
+band's edge), and Metal5 over the SRAMs. Every TopMetal1 strap is a supply
+pin. Since the row's step is 14 strap pitches, the top's straps lie over
+all four partitions, whose own straps are their supply pins. TopMetal2 is
+left to the chip, which joins every TopMetal1 strap of both nets by
+TopVia2 from its own TopMetal2 grid, as for release 1.3.1.
+
+The static IR-drop limit of 2% per rail is shared as for release 1.3.1:
+1% for the block and 1% for the chip's grid. The top drops at most 0.232%
+from its pins and a partition 0.084% from its own, 0.316% of the block's
+1% (run r17). Power on the testbench's workload, from a zero-delay
+simulation at the typical corner: 127.4 mW for the block, of which
+16.2 mW in each partition.
+
+Clocks
+------
+
+``cclk``, ``rst_n`` and ``aclk_phase`` are on the north edge at the banks'
+west end; each ``sclk<k>`` is on the south edge under its partition and
+drives only that partition. Clock insertion from the block's clock pin to
+its registers, from flat timing on sign-off parasitics (run r17):
+
+============  ==========  ==========  ============  ==========
+Clock         slow (ns)   fast (ns)   target (ns)   skew (ns)
+============  ==========  ==========  ============  ==========
+``cclk``      2.97        1.33        5.1           0.324
+``aclk``      2.85        1.27        5.1           0.029
+``sclk<k>``   0.99        0.42        4.6           0.094
+============  ==========  ==========  ============  ==========
+
+Skew is the spread at the slow corner across the hierarchy, against 0.7 ns
+per domain. Flat hold at the fast corner is +0.031 ns at a histogram SRAM's
+data input, against the goal of +0.030 ns.
+
+What else differs from release 1.3.1
+------------------------------------
+
+- The partition is hardened again, 1,020.60 by 1,595.16 um against
+  2,339.04 by 699.30 um, with its link pins on its south edge and every
+  other pin on its north edge; its LEF, GDS, netlist and models are its
+  own.
+- Scan keeps 32 chains on the same ports and clocks. The top's aclk chain
+  (20) holds 298 flops, one more than release 1.3's, since the register
+  ``CONTROL[3]`` is synthesized from release 1.3.1's sources rather than
+  made of a spare flop; the cclk chains hold 868 (858 on chain 31), and each
+  partition's chains 552 (sclk) and 752 (cclk).
+- Its netlist has 1,665 antenna diodes at the top and 55 in each partition,
+  each within 20 um of the gate that it protects.
+- The kit's extra DRC rules have not been judged on its top: their run in
+  r17 was stopped for memory in one of its parts. ``signoff run
+  --release`` and ``make PRODUCT=row handoff`` (which writes
+  ``build/handoff_row``) were not run in r17.
 
 Release 1.3.1
 =============

@@ -321,3 +321,23 @@ after the stage, in um2. Each run has a record beside this file.
      - 147 (after the router's iterations)
      - not routed
      - 2,055,920 (outside the partitions, with banks)
+   * - r17
+     - 3d8ece0
+     - sector_row
+     - release 2.0: make signoff from a clean build, SIGNOFF PASS; --release not run
+     - +0.752
+     - 0
+     - +0.052
+     - not judged
+     - drc, lvs pass
+     - 600,993 (cells)
+   * - r17
+     - 3d8ece0
+     - coincidence_processor_row
+     - release 2.0: SIGNOFF PASS; extra DRC rules stopped for memory; --release not run
+     - +1.105
+     - 0
+     - +0.044
+     - not judged
+     - drc, lvs pass
+     - 1.068 million (cells)

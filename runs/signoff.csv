@@ -44,6 +44,21 @@ coincidence_processor_end_bins,setup_slack_ns,0.653188
 coincidence_processor_end_bins,synth_cells,43583
 coincidence_processor_end_bins,timed_endpoints,51486
 coincidence_processor_end_bins,wire_length_um,6.58521e+06
+coincidence_processor_row,bench_cycles,25724
+coincidence_processor_row,bench_singles_per_us,99.71
+coincidence_processor_row,cell_area_um2,1.06754e+06
+coincidence_processor_row,core_area_um2,1.24354e+07
+coincidence_processor_row,die_area_um2,1.25908e+07
+coincidence_processor_row,excepted_endpoints,16
+coincidence_processor_row,exceptions,6
+coincidence_processor_row,hold_slack_ns,0.043638
+coincidence_processor_row,max_delays_ns,8
+coincidence_processor_row,period_ns,10
+coincidence_processor_row,power_mw,127.356
+coincidence_processor_row,setup_slack_ns,1.10507
+coincidence_processor_row,synth_cells,43583
+coincidence_processor_row,timed_endpoints,51510
+coincidence_processor_row,wire_length_um,7.33591e+06
 sector,bench_cycles,25724
 sector,bench_singles_per_us,99.71
 sector,cell_area_um2,605474
@@ -59,3 +74,18 @@ sector,setup_slack_ns,0.303721
 sector,synth_cells,35294
 sector,timed_endpoints,19050
 sector,wire_length_um,3.36605e+06
+sector_row,bench_cycles,25724
+sector_row,bench_singles_per_us,99.71
+sector_row,cell_area_um2,600993
+sector_row,core_area_um2,1.58813e+06
+sector_row,die_area_um2,1.62802e+06
+sector_row,excepted_endpoints,1630
+sector_row,exceptions,8
+sector_row,hold_slack_ns,0.052234
+sector_row,max_delays_ns,8
+sector_row,period_ns,10
+sector_row,power_mw,16.2106
+sector_row,setup_slack_ns,0.752144
+sector_row,synth_cells,35294
+sector_row,timed_endpoints,19050
+sector_row,wire_length_um,3.08519e+06
