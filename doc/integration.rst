@@ -52,7 +52,8 @@ Ports                               Side    Layer            Place (um)
 ``sclk<k>``, ``link<k>_data``,      south   Metal2, Metal4   under sector k: sector 0 at x = 812.6 to
 ``_valid``, ``_up``                                          829.0, each further sector 1,058.40 east
 ``axi_*``                           north   Metal2, Metal4   x = 10.6 to 958.1, west of the banks
-``cclk``, ``rst_n``, ``aclk_phase`` north   Metal2, Metal4   x = 996.5 to 997.4, at the banks' west end
+``cclk``, ``rst_n``,                north   Metal2, Metal4   x = 996.5 to 997.4, at the banks' west end
+``aclk_phase``
 ``triple_data``, ``_valid``         east    Metal3, Metal5   y = 2,322 to 2,602, below the banks
 ``drain_data``, ``_valid``,         east    Metal3, Metal5   y = 2,481 to 2,544
 ``drain_ready``

@@ -736,7 +736,8 @@ south       ``sclkN``, ``linkN_data[15:0]``, ``linkN_valid``,       76
             ``linkN_up``, each group right below its partition
 east        ``triple_*``, ``drain_*``                              131
 north       ``axi_*``, ``aclk_phase``, ``cclk``, ``rst_n``         109
-west        ``scan_in*``, ``scan_out*``, ``scan_en``, ``test_mode``  66
+west        ``scan_in*``, ``scan_out*``, ``scan_en``,              66
+            ``test_mode``
 ==========  =====================================================  =======
 
 The partition has its link and ``sclk`` on its south edge (19 pins) and

@@ -87,24 +87,23 @@ From ``build/coincidence_processor_row/reports/band_paths.rpt``
 worst setup path that ends at it and the one that starts at it, 4,888
 paths with a slack. The worst ten, places in um:
 
-========  ====  ================================================  =======================================================
-Slack     Dir   Startpoint (place)                                Endpoint (place)
-========  ====  ================================================  =======================================================
-+2.045    in    ``scan_in[28]`` (port)                            ``u_spine.peer_due_data[181]`` (2607, 1682)
-+2.160    out   ``u_spine.own_prompt_entry_q[35]`` (773, 1973)    ``u_triple_pipeline.u_assembler.prompt_position[7]``
-                                                                  (2494, 2177)
-+2.246    out   ``u_spine.own_prompt_entry_q[36]`` (774, 2053)    the same
-+2.318    out   ``u_spine.next_prompt_entry_q[226]`` (2727, 2064) the same
-+2.324    out   ``u_spine.own_prompt_entry_q[34]`` (760, 2079)    the same
-+2.367    out   ``u_spine.previous_prompt_entry_q[227]``          ``u_triple_pipeline.u_assembler.prompt_position[67]``
-                (2330, 2090)                                      (2160, 2242)
-+2.374    out   ``u_spine.own_prompt_entry_q[37]`` (753, 2034)    ``...prompt_position[7]`` (2494, 2177)
-+2.375    in    ``scan_in[29]`` (port)                            ``u_spine.peer_due_data[145]`` (2850, 1686)
-+2.377    out   ``u_spine.opposite_prompt_entry_q[36]`` (739,     ``...prompt_position[67]`` (2160, 2242)
-                1935)
-+2.377    out   ``u_spine.opposite_prompt_entry_q[34]`` (758,     the same
-                1913)
-========  ====  ================================================  =======================================================
+::
+
+    Slack     Dir   Startpoint (place)                                Endpoint (place)
+    +2.045    in    scan_in[28] (port)                            u_spine.peer_due_data[181] (2607, 1682)
+    +2.160    out   u_spine.own_prompt_entry_q[35] (773, 1973)    u_triple_pipeline.u_assembler.prompt_position[7]
+                                                                      (2494, 2177)
+    +2.246    out   u_spine.own_prompt_entry_q[36] (774, 2053)    the same
+    +2.318    out   u_spine.next_prompt_entry_q[226] (2727, 2064) the same
+    +2.324    out   u_spine.own_prompt_entry_q[34] (760, 2079)    the same
+    +2.367    out   u_spine.previous_prompt_entry_q[227]          u_triple_pipeline.u_assembler.prompt_position[67]
+                    (2330, 2090)                                      (2160, 2242)
+    +2.374    out   u_spine.own_prompt_entry_q[37] (753, 2034)    ...prompt_position[7] (2494, 2177)
+    +2.375    in    scan_in[29] (port)                            u_spine.peer_due_data[145] (2850, 1686)
+    +2.377    out   u_spine.opposite_prompt_entry_q[36] (739,     ...prompt_position[67] (2160, 2242)
+                    1935)
+    +2.377    out   u_spine.opposite_prompt_entry_q[34] (758,     the same
+                    1913)
 
 The worst are sector 0's prompt entries, read from the band's west end into
 the triple path's assembler above sectors 1 and 2 (about 1.7 mm), with
