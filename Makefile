@@ -450,11 +450,16 @@ signoff: route views release-levels
 # The kit's extra DRC rules on a level's routed GDS, from a copy of its
 # sign-off configuration that turns them on (make extra-drc-LEVEL): the
 # drc check alone, on one core each, outside make signoff for its time.
+# The copy multiplies sign-off's time-outs by EXTRA_DRC_PATIENCE: on the
+# row top the latch-up part (LU.c, LU.c1) had not ended at 180 minutes.
 EXTRA_DRC := $(BUILD)/extra_drc
+EXTRA_DRC_PATIENCE ?= 8
 extra-drc-%: FORCE
 	@mkdir -p $(EXTRA_DRC)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(EXTRA_DRC)/$*.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = $(EXTRA_DRC_PATIENCE)' \
+	  signoff/$*.toml > $(EXTRA_DRC)/$*.toml
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/$*.toml
+	signoff validate $(EXTRA_DRC)/$*.toml
 	signoff run $(EXTRA_DRC)/$*.toml --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_DRC)/$*
 
 versions:
