@@ -117,10 +117,11 @@ What else differs from release 1.3.1
   partition's chains 552 (sclk) and 752 (cclk).
 - Its netlist has 1,665 antenna diodes at the top and 55 in each partition,
   each within 20 um of the gate that it protects.
-- The kit's extra DRC rules have not been judged on its top: their run in
-  r17 was stopped for memory in one of its parts. ``signoff run
-  --release`` and ``make PRODUCT=row handoff`` (which writes
-  ``build/handoff_row``) were not run in r17.
+- The kit's extra DRC rules have not been judged on its top: in r18 the
+  part with the latch-up rules LU.c and LU.c1 had not ended after 180
+  minutes, while the other eight parts ended. ``signoff run --release`` passes on both row
+  levels, and ``make PRODUCT=row handoff`` writes the set in
+  ``build/handoff_row`` after its model check (run r18).
 
 Release 1.3.1
 =============

@@ -341,3 +341,23 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 1.068 million (cells)
+   * - r18
+     - 80362f1
+     - all five levels
+     - make signoff from a clean build: five SIGNOFF PASS; DEFs byte for byte r17's
+     - as r17 and r15
+     - 0
+     - as r17 and r15
+     - not judged
+     - drc, lvs pass
+     - as r17 and r15
+   * - r18
+     - 3d8ece0 (r17's build)
+     - sector_row, coincidence_processor_row
+     - release 2.0's release bars: --release PASS (30 and 31 passed)
+     - +0.752, +1.105
+     - 0
+     - +0.052, +0.044
+     - not judged
+     - drc, lvs pass; extra rules on the top: latch-up part not ended in 180 min
+     - 600,993 and 1.068 million (cells)

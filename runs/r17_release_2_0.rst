@@ -192,3 +192,5 @@ Not run
 - A run of ``make signoff`` that fits in memory: with three tops at four
   cores each, the antenna checks and the extra rules, the machine's 48 GB
   were not enough; the tops should run two at a time.
+
+Run r18 ran each of these on the same layouts (``runs/r18_release_2_0_signoff.rst``).
