@@ -56,6 +56,7 @@ module histogram (
   logic [WORD_BITS:0] second_word;
   logic [1:0] first_bank;
   logic [1:0] second_bank;
+  logic first_wanted;
   logic take_first;
   logic take_second;
   logic drain_space;
@@ -64,6 +65,7 @@ module histogram (
   logic [63:0] skid_data;
   logic [1:0] output_bank;
   logic [BANKS-1:0] bank_drain_request;
+  logic [BANKS-1:0] bank_drain_waiting;
   logic [BANKS-1:0][9:0] bank_drain_address;
   logic [BANKS-1:0] bank_drain_pop;
 
@@ -138,7 +140,8 @@ module histogram (
   assign second_word = issue_word + 1'b1;
   assign first_bank = issue_word[1:0];
   assign second_bank = second_word[1:0];
-  assign take_first = drain_busy & ~issue_word[WORD_BITS] & (drain_in_flight < (WORD_BITS + 1)'(BANKS)) & bank_drain_slot[first_bank];
+  assign first_wanted = drain_busy & ~issue_word[WORD_BITS] & (drain_in_flight < (WORD_BITS + 1)'(BANKS));
+  assign take_first = first_wanted & bank_drain_slot[first_bank];
   assign take_second = take_first & ~second_word[WORD_BITS] & (drain_in_flight < (WORD_BITS + 1)'(BANKS - 1)) & bank_drain_slot[second_bank];
   assign output_bank = output_word[1:0];
   assign drain_space = ~drain_valid | drain_ready;
@@ -149,6 +152,7 @@ module histogram (
       bank_request[b] = request_valid & (request_bin[3:2] == b[1:0]);
       bank_preset_request[b] = preset_pending & (preset_word[1:0] == b[1:0]);
       bank_drain_request[b] = (take_first & (first_bank == b[1:0])) | (take_second & (second_bank == b[1:0]));
+      bank_drain_waiting[b] = first_wanted & (first_bank == b[1:0]);
       bank_drain_address[b] = (first_bank == b[1:0]) ? issue_word[11:2] : second_word[11:2];
       bank_drain_pop[b] = drain_move & (output_bank == b[1:0]);
     end
@@ -220,6 +224,7 @@ module histogram (
       .preset_accept(bank_preset_accept[b]),
       .preset_active(bank_preset_active[b]),
       .drain_request(bank_drain_request[b]),
+      .drain_waiting(bank_drain_waiting[b]),
       .drain_address(bank_drain_address[b]),
       .drain_clear(drain_clear),
       .drain_slot(bank_drain_slot[b]),

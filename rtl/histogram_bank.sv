@@ -4,8 +4,10 @@
 // captured, incremented into the write-data register and written back. A new
 // request for a queued word is merged into its entry, and when the word just
 // read is still being written we take the write-data register in place of the
-// stale memory output. Presets and drain reads use the same pipeline, but only
-// in a read slot that the queue leaves empty.
+// stale memory output. Presets and drain reads use the same pipeline. They
+// take a read slot that the queue leaves empty, and while one waits the
+// slots alternate between it and the queue, so it waits at most one
+// increment.
 module histogram_bank (
   input  logic clock,
   input  logic reset_n,
@@ -26,6 +28,7 @@ module histogram_bank (
 
   // drain
   input  logic drain_request,
+  input  logic drain_waiting,
   input  logic [9:0] drain_address,
   input  logic drain_clear,
   output logic drain_slot,
@@ -63,6 +66,10 @@ module histogram_bank (
   logic appending;
 
   // issue
+  logic waiting;
+  logic turn;
+  logic yield_slot;
+  logic free_slot;
   logic issue_increment;
   logic issue_preset;
   logic issue_drain;
@@ -101,16 +108,31 @@ module histogram_bank (
   logic [LANES-1:0][LANE_BITS:0] lane_sum;
 
   // read slot
-  // Increments go first, then a preset, then a drain read.
-  assign issue_increment = odd_cycle & entry_valid[0];
-  assign issue_preset = odd_cycle & ~entry_valid[0] & preset_request;
-  assign issue_drain = odd_cycle & ~entry_valid[0] & ~preset_request & drain_request;
+  // A preset goes before a drain read. Either takes a slot that the queue
+  // leaves empty, and the slot after an increment that was issued while it
+  // waited, so that a steady stream of increments can't hold it off.
+  assign waiting = preset_request | drain_waiting;
+  assign yield_slot = turn & waiting;
+  assign free_slot = odd_cycle & (~entry_valid[0] | yield_slot);
+  assign issue_increment = odd_cycle & entry_valid[0] & ~yield_slot;
+  assign issue_preset = free_slot & preset_request;
+  assign drain_slot = free_slot & ~preset_request;
+  assign issue_drain = drain_slot & drain_request;
   assign issue = issue_increment | issue_preset | issue_drain;
   assign preset_accept = issue_preset;
-  assign drain_slot = odd_cycle & ~entry_valid[0] & ~preset_request;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      turn <= 1'b0;
+    end else if (issue_preset | issue_drain) begin
+      turn <= 1'b0;
+    end else if (issue_increment & waiting) begin
+      turn <= 1'b1;
+    end
+  end
 
   always_comb begin
-    if (entry_valid[0]) begin
+    if (entry_valid[0] & ~yield_slot) begin
       operation = OPERATION_INCREMENT;
       operation_address = entry_address[0];
     end else if (preset_request) begin
