@@ -21,6 +21,7 @@
     "rtl/sector_reset_sequence.sv",
     "rtl/sram_crystal_table.sv",
     "rtl/sector_table.sv",
+    "rtl/arrival_stamps.sv",
     "rtl/window_entry.sv",
     "rtl/window_select.sv",
     "rtl/window_unit.sv",

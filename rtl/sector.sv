@@ -104,6 +104,10 @@ module sector
   logic fifo_full;
   logic [SINGLE_BITS-1:0] single;
   logic single_valid;
+  logic single_load;
+  logic [1:0] single_load_tag;
+  logic [1:0] arrival_gray;
+  logic [3:0] arrival_offset;
 
   logic [31:0] count_accepted;
   logic [31:0] count_late;
@@ -225,6 +229,7 @@ module sector
     .push(push),
     .push_data(push_data),
     .fifo_full(fifo_full),
+    .arrival_gray(arrival_gray),
     .count_energy(count_energy),
     .count_fifo_full(count_fifo_full),
     .count_framing(count_framing)
@@ -257,10 +262,22 @@ module sector
     .read_clock(core_clock),
     .read_reset_n(core_reset_n),
     .single(single),
-    .single_valid(single_valid)
+    .single_valid(single_valid),
+    .single_load(single_load),
+    .single_load_tag(single_load_tag)
   );
 
   // core side
+  arrival_stamps u_arrival_stamps (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .core_time(core_time),
+    .arrival_gray(arrival_gray),
+    .single_load(single_load),
+    .single_load_tag(single_load_tag),
+    .arrival_offset(arrival_offset)
+  );
+
   window_unit u_window (
     .clock(core_clock),
     .reset_n(core_reset_n),
@@ -271,6 +288,7 @@ module sector
     .prompt_window(prompt_window),
     .single(single),
     .single_valid(single_valid),
+    .arrival_offset(arrival_offset),
     .next_due_data(next_due_data),
     .next_due_valid(next_due_valid),
     .opposite_due_data(opposite_due_data),

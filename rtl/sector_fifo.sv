@@ -14,7 +14,9 @@ module sector_fifo (
   input  logic read_clock,
   input  logic read_reset_n,
   output logic [63:0] single,
-  output logic single_valid
+  output logic single_valid,
+  output logic single_load,
+  output logic [1:0] single_load_tag
 );
 
   logic [8:0] write_count;
@@ -102,6 +104,10 @@ module sector_fifo (
       end
     end
   end
+
+  // the tag of the single that the next edge loads
+  assign single_load = read_done;
+  assign single_load_tag = read_data[1:0];
 
   // memories
   sram_fifo_half u_low (

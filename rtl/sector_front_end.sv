@@ -30,6 +30,7 @@ module sector_front_end
   output logic push,
   output logic [63:0] push_data,
   input  logic fifo_full,
+  output logic [1:0] arrival_gray,
 
   // counters
   output logic [31:0] count_energy,
@@ -48,7 +49,15 @@ module sector_front_end
   logic framing_error;
   logic in_single;
   logic [1:0] word_index;
+  logic in_single_next;
+  logic [1:0] word_index_next;
   logic word_complete;
+
+  logic arrival;
+  logic [1:0] arrival_count;
+  logic [1:0] arrival_count_next;
+  logic [1:0] arrival_tag_q;
+  logic [1:0] stage1_tag_q;
 
   logic [14:0] tick_high;
   logic [4:0] tick_low;
@@ -101,6 +110,22 @@ module sector_front_end
   assign lookup = word_taken && first_word;
   assign lookup_crystal = word_q[8:0];
 
+  always_comb begin
+    in_single_next = in_single;
+    word_index_next = word_index;
+    if (blocked) begin
+      in_single_next = 1'b0;
+    end else if (word_taken && first_word) begin
+      in_single_next = 1'b1;
+      word_index_next = 2'd1;
+    end else if (word_taken && in_single) begin
+      word_index_next = word_index + 1'b1;
+      if (word_index != 2'd1 && word_index != 2'd2) begin
+        in_single_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       in_single <= 1'b0;
@@ -111,25 +136,41 @@ module sector_front_end
       raw_energy <= '0;
       complete_q <= 1'b0;
     end else begin
+      in_single <= in_single_next;
+      word_index <= word_index_next;
       complete_q <= word_complete;
-      if (blocked) begin
-        in_single <= 1'b0;
-      end else if (word_taken && first_word) begin
-        in_single <= 1'b1;
-        word_index <= 2'd1;
-      end else if (word_taken && in_single) begin
-        word_index <= word_index + 1'b1;
+      if (word_taken && in_single && !first_word) begin
         case (word_index)
           2'd1: tick_high <= word_q[14:0];
           2'd2: begin
             tick_low <= word_q[14:10];
             fine <= word_q[9:0];
           end
-          default: begin
-            raw_energy <= word_q[11:0];
-            in_single <= 1'b0;
-          end
+          default: raw_energy <= word_q[11:0];
         endcase
+      end
+    end
+  end
+
+  // arrival count
+  // The count steps on the edge that samples a word which can end a single,
+  // so the core side stamps the single's arrival from the edge itself and not
+  // from the write pointer four sclk cycles later. A word that is then
+  // blocked or not kept only leaves an unused stamp. The single carries the
+  // count's Gray code through the FIFO as its tag.
+  assign arrival = link_valid && !link_data[15] && in_single_next && word_index_next == 2'd3;
+  assign arrival_count_next = arrival_count + 2'(arrival);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      arrival_count <= '0;
+      arrival_gray <= '0;
+      arrival_tag_q <= '0;
+    end else begin
+      arrival_count <= arrival_count_next;
+      arrival_gray <= arrival_count_next ^ (arrival_count_next >> 1);
+      if (word_complete) begin
+        arrival_tag_q <= arrival_gray;
       end
     end
   end
@@ -145,9 +186,11 @@ module sector_front_end
       scaled_energy_q <= '0;
       position_q <= '0;
       stage1_valid_q <= 1'b0;
+      stage1_tag_q <= '0;
     end else begin
       stage1_valid_q <= complete_q;
       if (complete_q) begin
+        stage1_tag_q <= arrival_tag_q;
         corrected_time_q <= {tick_high, tick_low, fine} + TIME_BITS'(offset);
         scaled_energy_q <= product[23:10];
         position_q <= table_word[39:10];
@@ -165,8 +208,8 @@ module sector_front_end
   // FIFO write
   assign push = kept && !fifo_full;
   assign fifo_drop = kept && fifo_full;
-  // the window unit adds the sector number
-  assign push_data = {corrected_time_q, is_511, position_q, 3'd0};
+  // the window unit adds the sector number in place of the tag
+  assign push_data = {corrected_time_q, is_511, position_q, 1'b0, stage1_tag_q};
 
   // counters
   sector_counter u_count_energy (

@@ -21,6 +21,7 @@ module window_unit
   // FIFO
   input  logic [SINGLE_BITS-1:0] single,
   input  logic single_valid,
+  input  logic [3:0] arrival_offset,
 
   // peers and partner query
   input  logic [SINGLE_BITS-1:0] next_due_data,
@@ -72,11 +73,13 @@ module window_unit
   // core_time_q + TIME_LAG + k equals the top's core_time + k.
   localparam int TIME_LAG = 3;
 
-  // A single pops ARRIVAL_DELAY or ARRIVAL_DELAY + 1 cycles after its
-  // arrival, the second when the write pointer just misses a cclk edge.
+  // A single is judged about ARRIVAL_DELAY cycles after its arrival, and
+  // arrival_offset, signed, gives the difference for the single that is
+  // loaded at the same edge as the limits.
   localparam int ARRIVAL_DELAY = 9;
 
   logic [TICK_BITS-1:0] core_time_q;
+  logic [TICK_BITS-1:0] arrival_shift;
   logic [TICK_BITS-1:0] late_limit;
   logic [TICK_BITS-1:0] early_limit;
   logic [TICK_BITS-1:0] ripe_limit;
@@ -170,6 +173,8 @@ module window_unit
     return twice ? 2'd2 : {1'b0, seen};
   endfunction
 
+  assign arrival_shift = {{(TICK_BITS - 4){arrival_offset[3]}}, arrival_offset};
+
   // time limits: a single is late at tick <= late_limit and early at
   // tick >= early_limit, the candidate is due next cycle at tick <=
   // ripe_limit, and an entry is cleared next cycle at tick <= expire_limit
@@ -183,8 +188,8 @@ module window_unit
       sector_q <= '0;
     end else begin
       core_time_q <= core_time;
-      late_limit <= core_time_q + TICK_BITS'(TIME_LAG - (ARRIVAL_DELAY + LATE_LIMIT + 1));
-      early_limit <= core_time_q + TICK_BITS'(TIME_LAG - ARRIVAL_DELAY + EARLY_LIMIT + 1);
+      late_limit <= core_time_q + TICK_BITS'(TIME_LAG - (ARRIVAL_DELAY + LATE_LIMIT + 1)) - arrival_shift;
+      early_limit <= core_time_q + TICK_BITS'(TIME_LAG - ARRIVAL_DELAY + EARLY_LIMIT + 1) - arrival_shift;
       ripe_limit <= core_time_q + TICK_BITS'(TIME_LAG + 1 - EVAL_DELAY);
       expire_limit <= core_time_q + TICK_BITS'(TIME_LAG - EXPIRE_AGE);
       sector_q <= sector_id;

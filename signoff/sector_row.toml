@@ -96,6 +96,11 @@ reason = "FIFO write pointer, Gray coded, into the read side's two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_front_end.arrival_gray*"]
+reason = "arrival count, Gray coded, into the arrival stamps' two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["link_up"]
 to = ["u_reset_sequence.u_link_up_sync.stage1"]
 reason = "link state, taken onto cclk by the reset sequence; the front end registers it on sclk as well"
