@@ -72,20 +72,25 @@ hold their response until the access has finished. Responses:
 ``xresp``   Meaning
 ==========  =========================================================
 0 OKAY      done
-2 SLVERR    the logic behind the register is in reset; nothing written
+2 SLVERR    a write without all four strobes, or the logic behind the register is in reset or its link is down (as given with each register); reads 0
 3 DECERR    no register at that address; nothing written, reads 0
 ==========  =========================================================
 
 A write with ``axi_wstrb`` other than ``4'hF`` answers SLVERR and writes
-nothing. Registers are word aligned, and address bits 1 and 0 are ignored.
+nothing, at any address, mapped or not, RO registers included. A full write
+to an RO register is ignored and answers OKAY, also while the logic behind
+the register is in reset. WO registers (``HIST_PRESET`` and
+``CRYSTAL_COMMAND``) read 0. Registers are word aligned, and address bits 1
+and 0 are ignored.
 
 Top registers
 =============
 
 Byte addresses 0x000 to 0x0FF. Reset values are 0 unless given. Bits that no
 field names read 0 and must be written as 0, since a later release may give
-them a function. RO registers ignore writes (OKAY). Counters are 32 bits, wrap, and are cleared by the core
-reset. Reading a counter while the core reset is asserted answers SLVERR.
+them a function. Counters are 32 bits, wrap, and are cleared by the core
+reset. Reading a counter, starting a drain or starting a preset while the
+core reset is asserted answers SLVERR and does nothing.
 
 =======  ====================  ====  ==================================================
 Address  Name                  Type  Fields
@@ -102,23 +107,29 @@ Address  Name                  Type  Fields
 0x024    ``HIST_ADDR``         RW    [11:0] word number for a preset
 0x028    ``HIST_DATA_LO``      RW    preset word bits 31:0
 0x02C    ``HIST_DATA_HI``      RW    preset word bits 63:32
-0x030    ``HIST_PRESET``       WO    write 1: write the word; reads 0
+0x030    ``HIST_PRESET``       WO    write [0]=1: write the word
 0x040    ``COUNT_TRIPLES``     RO    triples sent on ``triple_data``
 0x044    ``COUNT_SHARED``      RO    triples not sent because another had their release cycle
 0x048    ``COUNT_LATE``        RO    triples finished in or after their release cycle
 0x04C    ``COUNT_QUEUE_DROP``  RO    triples dropped at a full emission queue
 0x050    ``COUNT_HIST_DROP``   RO    increments dropped at a full bank queue
 0x054    ``COUNT_OUTSIDE``     RO    triples with bin or voxel out of range (voxel only, while ``CONTROL[3]`` as read for the triple is set)
-0x058    ``COUNT_MULTIPLE``    RO    triples with the multiple flag, sent or not
+0x058    ``COUNT_MULTIPLE``    RO    triples with the multiple flag that leave the emission-time unit, sent or not
 =======  ====================  ====  ==================================================
+
+A triple dropped at the emission queue counts only in ``COUNT_QUEUE_DROP``.
 
 A soft reset written to ``CONTROL`` resets the core (not ``core_time``, the
 control registers or the partitions) and completes before the B response.
 The same write sets bits 0, 2 and 3, which the core reset then leaves as they
-are, so it must carry their wanted values.
+are, so it must carry their wanted values. The soft reset ends a running
+drain, and ``STATUS[4]`` falls. The words after the last one taken on
+``drain_data`` are lost, and a clearing drain may already have cleared up
+to six of them.
 
-A drain started while one is running is ignored. ``STATUS[4]`` falls after
-the last word has been taken on the drain port.
+A write to ``DRAIN`` while a drain runs is ignored as a whole, its clear bit
+too. ``STATUS[4]`` falls after the last word has been taken on the drain
+port.
 
 Multiples and the histogram
 ---------------------------
@@ -223,8 +234,9 @@ Sector k's registers lie at byte address ``0x100 + 0x100*k + offset``. They
 are held in partition k and reached over its register bus. Configuration
 registers are cleared only by ``rst_n``. Counters are 32 bits and wrap. The
 core-side counters are cleared by the sector's core-side reset and the
-sclk-side counters by its sclk-side reset. Reading a counter of a side in
-reset answers SLVERR.
+sclk-side counters by its sclk-side reset. Reading a core-side counter while
+the core side is in reset answers SLVERR. The sclk-side counters are read
+through the sclk side, with the rules of a crystal command (below).
 
 =======  ======================  ====  ==============================================
 Offset   Name                    Type  Fields
@@ -238,7 +250,7 @@ Offset   Name                    Type  Fields
 0x20     ``COUNT_ACCEPTED``      RO    accepted singles (core side)
 0x24     ``COUNT_LATE``          RO    singles dropped as late (core side)
 0x28     ``COUNT_EARLY``         RO    singles dropped as early (core side)
-0x2C     ``COUNT_EVICTED``       RO    live entries pushed out of the window (core side)
+0x2C     ``COUNT_EVICTED``       RO    live singles lost at a full window, pushed out or dropped (core side)
 0x30     ``COUNT_ENERGY``        RO    singles outside both energy windows (sclk side)
 0x34     ``COUNT_FIFO_FULL``     RO    singles dropped at a full FIFO (sclk side)
 0x38     ``COUNT_FRAMING``       RO    framing errors (sclk side)
@@ -248,18 +260,31 @@ Offset   Name                    Type  Fields
 0x4C     ``CRYSTAL_COMMAND``     WO    write 1: write the table word; 2: read it into the data registers
 =======  ======================  ====  ==============================================
 
-The energy windows are read by the front end in the sector clock without a
-synchronizer, so software must change ``ENERGY_511`` and ``ENERGY_PROMPT``
-only while the sector is disabled. A change while the sector runs can class
-the singles of a few sclk cycles with a mix of old and new bounds.
+Software must change ``ENERGY_511`` and ``ENERGY_PROMPT`` only while the
+sector is disabled. The front end reads them in the sector clock without a
+synchronizer, and they reach the FIFO's write enable and the increments of
+``COUNT_ENERGY`` and ``COUNT_FIFO_FULL`` with no register on sclk between.
+A change near an sclk edge can therefore advance only some bits of the
+FIFO's nine-bit write pointer or of those counters. With a wrong write
+pointer the FIFO passes up to several hundred stale entries to the window
+unit, and can overwrite singles not yet read, until its read pointer has
+caught up. A wrong counter stays wrong until the sector's next reset.
 
 ``SECTOR_STATUS[2:0]`` reads 0 run, 1 block and drain, 2 reset, 3 hold,
-4 release. A sector is *running* in state 0.
+4 release. A sector is *running* in state 0. After ``rst_n`` a sector is in
+hold (3) until its link is up and it is enabled, and for at least 16 cycles.
+``SECTOR_STATUS[3]`` is ``link_up`` after its cclk synchronizer.
 
 A crystal command is served in the sector clock in a cycle in which the front
-end does not read the table, and its B response waits for it. While the
-sector's sclk side is in reset (which includes a stopped link) the command
-answers SLVERR and does nothing.
+end does not read the table, and its B response waits for it. Values of
+``CRYSTAL_COMMAND`` other than 1 and 2 do nothing and answer OKAY. While
+``SECTOR_STATUS[3]`` reads 0, in reset (2) and hold (3), and in release (4)
+until the sclk side has left reset, a crystal command or a read of an
+sclk-side counter answers SLVERR and does nothing. One already sent to the
+sclk side when ``link_up`` falls answers OKAY if the sclk side serves it
+before its clock stops. Otherwise it answers SLVERR once the sclk side is
+reset at the end of the drain (106 cycles), and a table write may have been
+done.
 
 Requests that meet
 ==================
@@ -269,8 +294,9 @@ Case                                           Outcome
 =============================================  ====================================================
 AXI write and read in one cycle                write first, then read
 Crystal command against a front-end lookup     the lookup goes first, the command waits one or more sclk cycles; the front end never stalls
-Crystal command while the sclk side is reset   SLVERR, nothing written or read
-Counter read while its side is in reset        SLVERR, reads 0
+Crystal command while the sclk side is reset   SLVERR, nothing written or read, also while ``SECTOR_STATUS[3]`` is 0
+Crystal command in flight at a link drop       OKAY if served before sclk stops, otherwise SLVERR after the drain (*Sector registers*)
+Counter read while its side is in reset        SLVERR, reads 0 (sclk-side counters also while ``SECTOR_STATUS[3]`` is 0)
 Drain against increments on one bank           increments go first; a drain read takes a slot when the bank's queue is empty, and counts every increment finished before it
 Preset against increments on one word          in queue order through the pipeline; the preset overwrites what came before
 Two triples on one release cycle               lower anchor sector sent with shared flag; the other counted in ``COUNT_SHARED``, both histogrammed (multiples not while ``CONTROL[2]`` is set)

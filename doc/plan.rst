@@ -193,6 +193,8 @@ core-side reset.
 Entry 0 holds the youngest single and entry 23 the oldest. A new single
 goes in at its place by key, the older entries move up by one, and a full
 window pushes out entry 23, or drops the new single if that is older still.
+Either way the new single is counted as accepted, and the lost single in
+``COUNT_EVICTED``.
 Every compare of an entry (insertion, expiry, evaluation and all match
 flags) is qualified by the entry's valid flag.
 
@@ -313,8 +315,11 @@ matches by key. The *multiple* flag is set if any of these holds:
 - the prompt counts add up to two or more.
 
 Prompts never anchor. All four sectors' anchors of one cycle are accepted,
-and enter the emission queue in sector order. The queue holds 8 triples; a
-triple that finds it full is dropped and counted.
+and enter the emission queue in sector order. The queue holds 8 triples,
+the one that the unit takes in that cycle included. A triple that arrives in
+that cycle can take its place, so a triple waits at most 7 cycles in the
+queue. A triple that finds no place is dropped and counted in
+``COUNT_QUEUE_DROP``.
 
 Emission-time unit
 ==================
@@ -426,7 +431,11 @@ takes effect (*Multiples and the histogram*). Each bank:
 - reads on even cycles and writes on odd cycles of a free-running phase, so
   one read-modify-write finishes every two cycles. A word is read, captured
   in the next cycle, incremented (each lane saturating at 65535) into the
-  write-data register, and written on the following odd cycle.
+  write-data register, and written on the following odd cycle. The phase
+  restarts with the core reset and is not tied to ``core_time``, so it is
+  free. A request is in its bank's queue two cycles after its triple leaves
+  the emission-time unit, and its word is read at the earliest in the next
+  cycle.
 - forwards the write-data register in place of the memory's output when the
   word just read is the one being written, so back-to-back requests for one
   word count exactly.
@@ -500,12 +509,17 @@ Sector sclk side      the sector's reset sequence (``rst_n`` low      sclk
 ====================  ==============================================  ==========
 
 The core reset clears the triple assembler, emission-time unit, release
-store, histogram pipelines (not the histogram memory) and the top's
-counters. The control reset clears the AXI slave and the top's registers.
-A core soft reset leaves the top's registers as they are, so the histogram
-enable, ``CONTROL[2]`` and ``CONTROL[3]`` keep the values written with it.
-The sector configuration reset clears the partition's registers (energy and
-match windows, enable, crystal access registers), which survive link drops.
+store, histogram pipelines and the top's counters. The control reset clears
+the AXI slave and the top's registers. A core soft reset leaves the top's
+registers as they are, so the histogram enable, ``CONTROL[2]`` and
+``CONTROL[3]`` keep the values written with it. It ends a running drain, and
+``STATUS[4]`` falls. The words that a clearing drain has cleared but not
+sent are lost. They are at most the word on the drain port, one in the
+port's skid register and one in each bank's drain buffer, since a drain
+holds at most four words in the banks. The sector configuration reset
+clears the partition's registers (energy and match windows, enable, crystal
+access registers), which survive link drops. No reset clears the crystal
+tables or the histogram memory.
 
 Sector reset sequence
 ---------------------
@@ -528,17 +542,31 @@ disabled, and a sector soft reset.
    is requested at the same time. It is asserted asynchronously and so
    takes effect with sclk stopped, and clears the FIFO's write pointer. The
    state machine waits until the sclk side reports that it is in reset.
-4. *Hold.* Both sides stay in reset while the cause lasts: while the link is
-   down or the sector is disabled, and for 16 cycles after a soft reset.
+4. *Hold.* Both sides stay in reset for at least 16 cycles, and then while
+   the link is down or the sector is disabled. A soft reset in hold
+   restarts the 16 cycles.
 5. *Release.* Once ``link_up`` is high and the sector enabled, the sclk
    side's reset request is dropped. It releases after two sclk edges and
    reports so. The core side's reset is then released, last, with FIFO and
-   window empty, and the block is lifted.
+   window empty, and the state machine lifts the block by raising
+   ``running`` (``SECTOR_STATUS[4]``, and ``STATUS[k]`` one cycle later).
+   ``running`` reaches the front end through a two-flop synchronizer, so a
+   link word that the input register samples at the second sclk edge after
+   ``running`` rises can be taken, and every word from the third edge on is
+   taken. Counted from the rise of ``STATUS[k]``, every word from the
+   second sclk edge on is taken.
 
 A receiver drops ``link_up`` 8 sclk cycles before stopping its clock and
-raises it after 64 stable cycles. The sector rejoins at most
-106 + 10 + 6 + 6 cycles after ``link_up`` rises or the cause ends, well
-inside 2,000 cclk cycles.
+raises it after 64 stable cycles. A cause that arises in release returns
+the sequence to reset (2). A cause that arises in block and drain, reset or
+hold keeps the sector in hold until it ends. The sector rejoins
+(``running`` rises) at most 106 + 3 + 16 + 9 = 134 cycles after the last
+cause ends, or for a link drop after ``link_up`` rises. The terms are the
+drain, the sclk side's reset reaching cclk, the hold, and the release
+through the sclk side's reset synchronizer, its report's synchronizer and
+the core side's reset synchronizer. While the link is up, a crystal access
+still in flight at the end of the drain lengthens the drain until it is
+answered. The bound lies well inside 2,000 cclk cycles.
 
 Singles that complete at the pins while the sector is blocked or in reset
 are lost and not counted. A sector whose core side is in reset has
