@@ -297,8 +297,9 @@ Crystal command against a front-end lookup     the lookup goes first, the comman
 Crystal command while the sclk side is reset   SLVERR, nothing written or read, also while ``SECTOR_STATUS[3]`` is 0
 Crystal command in flight at a link drop       OKAY if served before sclk stops, otherwise SLVERR after the drain (*Sector registers*)
 Counter read while its side is in reset        SLVERR, reads 0 (sclk-side counters also while ``SECTOR_STATUS[3]`` is 0)
-Drain against increments on one bank           increments go first; a drain read takes a slot when the bank's queue is empty, and counts every increment finished before it
-Preset against increments on one word          in queue order through the pipeline; the preset overwrites what came before
+Drain against increments on one bank           in read-slot order, a waiting drain read taking the slot after each increment; the drain counts every increment issued before its read of the word (specification, *Read slots*)
+Preset against increments on one word          in read-slot order, a waiting preset taking the slot after each increment; the preset overwrites the increments issued before it, and those still queued add to it
+Preset against a drain read of one word        order free; the drain sends the word as it was before or after the preset
 Two triples on one release cycle               lower anchor sector sent with shared flag; the other counted in ``COUNT_SHARED``, both histogrammed (multiples not while ``CONTROL[2]`` is set)
 Same-tick singles of one sector                evaluated in key order in consecutive cycles; released by their own ticks
 Anchors of several sectors in one cycle        all accepted, queued in sector order

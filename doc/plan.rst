@@ -157,6 +157,9 @@ Bits       Field   Meaning
 [0]                0
 =========  ======  ==============================================
 
+In the FIFO, bits 2 to 0 hold the arrival tag (*Acceptance*) in place of the
+sector number, which the window unit sets.
+
 The *key* of a single is its 30-bit time followed by its sector number.
 Singles are ordered by key. Two singles of one sector with equal times are
 ordered by arrival.
@@ -173,12 +176,19 @@ whose tick lies more than ``EARLY_LIMIT`` ticks ahead of its arrival cycle is
 counted as early and dropped. Every other single is *accepted*, counted, and
 inserted into the window.
 
-The window unit measures lateness at the pop, from ``core_time`` less the
-front end's fixed latency. The FIFO's pointer synchronizer adds zero or one
-cycle, so the measured lateness is the true one or one more. A single that is
-39 or fewer cycles late is always accepted, one that is 41 or more is always
-dropped, and one that is exactly 40 cycles late may go either way. Tests keep
-their singles off 40 except where they aim at it.
+The arrival cycle is measured from the arrival edge itself. The FIFO's write
+pointer moves four sclk cycles after that edge, which at 100 ppm can be 4 ps
+shorter than four cclk cycles, so near a cclk edge the pointer alone would
+give an arrival one cycle early. The front end counts the sclk edges that
+sample a word which can end a single, in a two-bit Gray code that crosses to
+cclk through a two-flop synchronizer, and each single carries the count
+through the FIFO as its tag. The core side stamps each step
+of the count with its cycle, and the window unit judges a single against the
+stamp of its tag. The synchronizer adds zero or one cycle, so the measured
+lateness is the true one or one more at any phase of sclk against cclk. A
+single that is 39 or fewer cycles late is always accepted, one that is 41 or
+more is always dropped, and one that is exactly 40 cycles late may go either
+way. Tests keep their singles off 40 except where they aim at it.
 
 The window
 ----------
@@ -446,15 +456,35 @@ Drain
 A drain, started from ``DRAIN``, reads all 4096 words in order of word
 number and sends each on ``drain_data`` with ``drain_valid``, waiting for
 ``drain_ready``. With the clear bit set, each word is written to zero in the
-same read-modify-write, so every increment is counted in exactly one drain.
-Drain reads and presets go through the same pipeline and forward as
-increments, and take a bank's slot only when its queue is empty.
+same read-modify-write, so every increment is counted in exactly one drain,
+unless a core soft reset ends the drain (*Resets*).
 
 Preset
 ------
 
 Software can write any word through ``HIST_PRESET``. The write goes through
 the bank pipeline like an increment.
+
+Read slots
+----------
+
+Drain reads and presets go through the bank pipeline and forward like
+increments. In each read slot a bank serves the oldest request of its queue,
+or else a waiting preset, or else a waiting drain read. While a preset or a
+drain read waits, the slots alternate: after an increment issued while it
+waits, the next read slot goes to the preset, or to the drain read if no
+preset waits. A preset or a drain read therefore waits for at most one
+increment, and takes a read slot at most four cycles after it reaches its
+bank, whatever the increment load. A drain, with ``drain_ready`` held high,
+ends within 16,500 cycles of the write to ``DRAIN``, at most four cycles a
+word. Meanwhile the increments of a bank that takes a request in every read
+slot find its queue full at times, and are dropped and counted in
+``COUNT_HIST_DROP``.
+
+Increments issued before a preset's read slot are overwritten by it, and those
+still queued then add to the preset value. The order of a preset and a drain
+read of one word is free, so the drain sends the word as it was before or
+after the preset.
 
 Clocks
 ======
