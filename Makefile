@@ -524,6 +524,12 @@ $(PATCHED_SOURCES)/applied: $(PATCHED_BUILD)/src.inputs
 .PHONY: eco-sources
 eco-sources: $(PATCHED_SOURCES)/applied
 
+# Drains and presets under a steady load on one bank, and singles whose last
+# word lands just after a cclk edge, on release 1.3's and release 1.3.1's RTL
+.PHONY: check-repairs
+check-repairs: $(PATCHED_SOURCES)/applied
+	scripts/run_repair_checks --rtl rtl --rtl $(PATCHED_SOURCES)/rtl --build $(BUILD)/checks/repairs
+
 # synthesis of the patched RTL, with the same script and settings
 PATCHED_RTL = $(sort $(wildcard $(PATCHED_SOURCES)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(PATCHED_SOURCES)/rtl/*.sv)))
 
