@@ -498,7 +498,13 @@ proc place_diodes_beside {pairs} {
     dict incr loads $net
     set diode [odb::dbInst_create $block $master routed_diode_[llength [diodes]]]
     lappend new $diode
+    # The spare cells' tie nets are kept from timing repair, and the
+    # database refuses a new load on them while they are, so the diode is
+    # joined with the mark lifted.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     set gate [$iterm getInst]
     if {[$gate getGroup] ne "NULL"} {
       [$gate getGroup] addInst $diode
