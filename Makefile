@@ -10,16 +10,13 @@ SHELL := /bin/bash
 
 BUILD ?= build
 
-# Release 1.3.1 is the ECO end_bins on release 1.3's routed top. With ECO
-# set empty the ECO's rules are left out and the top is released as it is.
-ECO ?= end_bins
 PARTITION := sector
 TOP := coincidence_processor
 LEVELS := $(PARTITION) $(TOP)
 
-# Release 2.0, the row floorplan: the same partition hardened again for a
-# row along the south edge, and a top synthesized from release 1.3.1's
-# sources. Each level names the module that it builds.
+# Release 2.1, the row floorplan: the same partition hardened again for a
+# row along the south edge, and the same top. Each level names the module
+# that it builds.
 ROW_PARTITION := sector_row
 ROW_TOP := coincidence_processor_row
 ROW_LEVELS := $(ROW_PARTITION) $(ROW_TOP)
@@ -29,12 +26,15 @@ MODULE_$(TOP) := $(TOP)
 MODULE_$(ROW_PARTITION) := $(PARTITION)
 MODULE_$(ROW_TOP) := $(TOP)
 
-# The row partition is built from the partition's netlist, and the row top
-# from the patched RTL's (below).
+# The row partition is built from the partition's netlist, and both tops
+# from the netlist of the sources with the end bins (below).
 PATCHED := end_bins
 PATCHED_BUILD := $(BUILD)/$(PATCHED)
 PATCHED_SYNTH := $(PATCHED_BUILD)/synth/$(TOP).v
+PATCHED_SOURCES := $(PATCHED_BUILD)/src
+PATCHED_PATCH := eco/$(PATCHED).patch
 NETLIST_$(ROW_PARTITION) := $(BUILD)/$(PARTITION)/synth/$(PARTITION).v
+NETLIST_$(TOP) := $(PATCHED_SYNTH)
 NETLIST_$(ROW_TOP) := $(PATCHED_SYNTH)
 
 # kit
@@ -315,7 +315,8 @@ ROUTE_INPUTS_coincidence_processor := $(PARTITION_LIB_fast)
 ROUTE_INPUTS_sector_row :=
 ROUTE_INPUTS_coincidence_processor_row := $(ROW_PARTITION_LIB_fast)
 
-$(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
+$(eval $(call synth_rules,$(PARTITION)))
+synth: $(PATCHED_SYNTH)
 $(foreach l,$(ALL_LEVELS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(call netlist_of,$(l)) $(LEVEL_INPUTS_$(l))))))
 $(foreach l,$(ALL_LEVELS),$(foreach s,$(ROUTE_STAGES),$(eval $(call stage_rules,$(l),$(s),$(call netlist_of,$(l)) $(LEVEL_INPUTS_$(l)) $(ROUTE_INPUTS_$(l)) flow/corners.tcl $(ROUTE_HOOKS),$(call corner_env,$(l))))))
 $(foreach l,$(ALL_LEVELS),$(eval $(call level_rules,$(l))))
@@ -342,18 +343,21 @@ EQUIV_CLOCKS_sector := sclk cclk
 EQUIV_CLOCKS_coincidence_processor := cclk sclk0 sclk1 sclk2 sclk3
 EQUIV_HELD_scan_stitch := scan_en test_mode
 EQUIV_REMOVED_scan_stitch := scan_out
-equiv_netlist = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(2).v)
+equiv_netlist = $(if $(filter synth,$(2)),$(call netlist_of,$(1)),$(BUILD)/$(1)/$(2).v)
+EQUIV_RTL_$(PARTITION) = $(RTL_FILES)
+EQUIV_RTL_$(TOP) = $(PATCHED_RTL)
+EQUIV_SOURCES_$(TOP) := $(PATCHED_SOURCES)/applied
 
 define equivalence_rules
-$(EQUIV_BUILD)/$(1)/$(2).inputs: FORCE $(call equiv_netlist,$(1),$(2))
+$(EQUIV_BUILD)/$(1)/$(2).inputs: FORCE $(call equiv_netlist,$(1),$(2)) $(EQUIV_SOURCES_$(1))
 	@STAMP_TEXT='$(EQUIV_RUN) $(EQUIV_CLOCKS_$(1)) $(BLACKBOXES_$(1)) $(EQUIV_HELD_$(2)) $(EQUIV_REMOVED_$(2))' \
-	  scripts/stamp $$@ $(EQUIV_SCRIPT) tools/tools.mk $(RTL_FILES) $(call equiv_netlist,$(1),$(2))
+	  scripts/stamp $$@ $(EQUIV_SCRIPT) tools/tools.mk $(RTL_FILES) $(PATCHED_PATCH) $(call equiv_netlist,$(1),$(2))
 
 $(EQUIV_BUILD)/$(1)/$(2).passed: $(EQUIV_BUILD)/$(1)/$(2).inputs
 	@echo "$(1): equivalence of the $(2) netlist"
 	@rm -f $$@
 	@LEVEL=$(1) NETLIST=$(call equiv_netlist,$(1),$(2)) WORK_DIR=$(EQUIV_BUILD)/$(1)/$(2) \
-	  RTL="$(RTL_FILES)" LIBS="$(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_$(1)),slow)" \
+	  RTL="$$(EQUIV_RTL_$(1))" LIBS="$(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_$(1)),slow)" \
 	  BLACKBOXES="$(BLACKBOXES_$(1))" CLOCKS="$(EQUIV_CLOCKS_$(1))" \
 	  HELD_INPUTS="$(EQUIV_HELD_$(2))" REMOVED_OUTPUTS="$(EQUIV_REMOVED_$(2))" THREADS=$(THREADS) \
 	  $(EQUIV_RUN)
@@ -468,21 +472,21 @@ versions:
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(ALL_LEVELS))
 
-# The released levels: the partition and the top, or the ECO'd top where an
-# ECO is named. Their folders, and those of their sign-off runs, are linked
+# The released levels: the partition and the top. Their folders, and those
+# of their sign-off runs, are linked
 # under one name each, so that the hand-off and the own checks find every
 # level as LEVEL/final, LEVEL/views and LEVEL/reports.
 RELEASE_LEVELS := $(BUILD)/release
 RELEASE_SIGNOFF := $(BUILD)/release_signoff
 RELEASE_FOLDER_$(PARTITION) := $(PARTITION)
-RELEASE_FOLDER_$(TOP) := $(or $(ECO),$(TOP))
+RELEASE_FOLDER_$(TOP) := $(TOP)
 RELEASE_SIGNOFF_$(PARTITION) := signoff/$(PARTITION)
-RELEASE_SIGNOFF_$(TOP) := signoff/$(TOP)$(if $(ECO),_$(ECO))
+RELEASE_SIGNOFF_$(TOP) := signoff/$(TOP)
 
-RELEASE_VIEW_LEVELS := $(PARTITION) $(if $(ECO),,$(TOP))
-RELEASE_PREREQUISITES := route views $(if $(ECO),eco)
+RELEASE_VIEW_LEVELS := $(PARTITION) $(TOP)
+RELEASE_PREREQUISITES := route views
 
-# Release 2.0 with PRODUCT=row: the row levels under their modules' names,
+# Release 2.1 with PRODUCT=row: the row levels under their modules' names,
 # for the same hand-off and checks
 ifeq ($(PRODUCT),row)
 RELEASE_LEVELS := $(BUILD)/release_row
@@ -505,11 +509,9 @@ release-levels: $(RELEASE_PREREQUISITES) \
 	  ln -sfn ../$(RELEASE_SIGNOFF_$(l)) $(RELEASE_SIGNOFF)/$(l) &&) true
 	@$(foreach l,$(LEVELS),test -f $(RELEASE_LEVELS)/$(l)/final/$(l).gds &&) true
 
-# Release 1.3.1's sources: release 1.3's RTL and bench with the patch
-# eco/end_bins.patch, applied to a copy so that rtl/ still builds release
-# 1.3. The ECO end_bins and the row top are built from them.
-PATCHED_SOURCES := $(PATCHED_BUILD)/src
-PATCHED_PATCH := eco/$(PATCHED).patch
+# The tops' sources: rtl/ and tb/ with the end bins of eco/end_bins.patch,
+# applied to a copy, since tb/ is the locked bench and the patch adds the
+# end bins' tests to a copy of it. Both tops are built from them.
 
 $(PATCHED_BUILD)/src.inputs: FORCE
 	@scripts/stamp $@ $(PATCHED_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst))
@@ -525,7 +527,7 @@ $(PATCHED_SOURCES)/applied: $(PATCHED_BUILD)/src.inputs
 eco-sources: $(PATCHED_SOURCES)/applied
 
 # Drains and presets under a steady load on one bank, and singles whose last
-# word lands just after a cclk edge, on release 1.3's and release 1.3.1's RTL
+# word lands just after a cclk edge, on rtl/ and on the tops' sources
 .PHONY: check-repairs
 check-repairs: $(PATCHED_SOURCES)/applied
 	scripts/run_repair_checks --rtl rtl --rtl $(PATCHED_SOURCES)/rtl --build $(BUILD)/checks/repairs
@@ -547,156 +549,3 @@ $(PATCHED_SYNTH): $(PATCHED_BUILD)/synth.inputs
 	  SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_SDC=$(SDC_$(TOP)) \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@scripts/cell_counts $@ $(STDCELL_LEF) $(call sram_lef,$(SRAMS_$(TOP))) > $(@D)/cell_counts.rpt
-
-# An ECO on the routed top, named by ECO (eco/$(ECO).patch, applied to a copy
-# of rtl/ and tb/ as above, and eco/$(ECO).py, which writes its gates for the
-# layout's spare cells). ECO is set at the head of this file, and the ECO
-# end_bins is the only one whose sources are built.
-ifneq ($(ECO),)
-ECO_BUILD := $(BUILD)/$(ECO)
-ECO_SOURCES := $(PATCHED_SOURCES)
-ECO_SYNTH := $(PATCHED_SYNTH)
-
-# Registers whose next state the patch changes, by an equivalence run of the
-# released and the patched synthesized netlists, with each new register a
-# free input of both. The run is expected to find differences.
-ECO_CONES = python3 scripts/eco_cones.py --liberty $(STDCELL_LIB_slow) --top $(TOP) \
-  --partition rtl/$(PARTITION).sv --partition-module $(PARTITION)
-ECO_COMPARE := $(ECO_BUILD)/compare
-
-$(ECO_COMPARE)/report.json: $(ECO_SYNTH) $(BUILD)/$(TOP)/synth/$(TOP).v scripts/eco_cones.py tools/eco_compare.sh
-	@echo "$(ECO): registers that the patch changes"
-	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)
-	@$(ECO_CONES) cut --old $(BUILD)/$(TOP)/synth/$(TOP).v --new $(ECO_SYNTH) \
-	  --old-out $(ECO_COMPARE)/released.v --new-out $(ECO_COMPARE)/patched.v > $(ECO_COMPARE)/free_inputs.txt
-	@LEVEL=$(TOP) WORK_DIR=$(ECO_COMPARE)/run GOLDEN=$(ECO_COMPARE)/released.v CANDIDATE=$(ECO_COMPARE)/patched.v \
-	  RTL="$(RTL_FILES)" LIBS="$(STDCELL_LIB_slow) $(call sram_lib,$(SRAMS_$(TOP)),slow)" \
-	  BLACKBOXES="$(BLACKBOXES_$(TOP))" CLOCKS="$(EQUIV_CLOCKS_$(TOP))" THREADS=$(THREADS) \
-	  REPORT=$@ tools/eco_compare.sh
-
-# The cones of those registers, as a patch on the routed top's netlist,
-# rebuilt from the kinds of spare gate that the level holds
-spare_gates = $(shell echo 'source flow/$(1)/settings.tcl; puts [join [lsearch -all -inline -not [dict keys $$spare_group] *sdf*] ,]' | tclsh)
-SPARE_GATES_$(TOP) := $(call spare_gates,$(TOP))
-$(ECO_BUILD)/patch.tsv: $(ECO_COMPARE)/report.json $(BUILD)/$(TOP)/final/$(TOP).def eco/$(ECO).py scripts/eco_cones.py
-	@echo "$(ECO): patch"
-	@python3 eco/$(ECO).py --liberty $(STDCELL_LIB_slow) --routed $(BUILD)/$(TOP)/final/$(TOP).v \
-	  --partition rtl/$(PARTITION).sv --spare-cells $(SPARE_GATES_$(TOP)) --prefix $(ECO) \
-	  --patch $@ --report $(ECO_BUILD)/patch.rpt > /dev/null
-
-# The ECO stage on the routed top, then the finish stage on its database.
-ECO_STAGE_ENV = $(call stage_env,$(TOP),eco,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) \
-  ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_PREFIX=$(ECO) ECO_SCAN_REPORT=$(BUILD)/$(TOP)/reports/scan_chains.rpt
-$(ECO_BUILD)/eco.inputs: FORCE $(ECO_BUILD)/patch.tsv $(BUILD)/$(TOP)/finish.odb
-	@STAMP_TEXT='$(PNR_RUN) $(ECO_STAGE_ENV)' scripts/stamp $@ flow/eco.tcl flow/common.tcl flow/corners.tcl \
-	  flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/patch.tsv $(BUILD)/$(TOP)/finish.odb \
-	  $(BUILD)/$(TOP)/reports/scan_chains.rpt $(LEVEL_INPUTS_$(TOP)) $(ROUTE_INPUTS_$(TOP))
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
-	@echo "$(ECO): ECO stage on the routed top"
-	@$(ECO_STAGE_ENV) PREVIOUS=$(BUILD)/$(TOP)/finish.odb RESULT=$@ \
-	  $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
-
-# The ECO stage's own stops, each on a bad patch made from the routed top
-.PHONY: check-eco-stops
-check-eco-stops: $(BUILD)/$(TOP)/finish.odb
-	THREADS=$(THREADS) scripts/run_eco_stops --build $(BUILD)/eco_stops
-
-ECO_FINISH_ENV = $(call stage_env,$(TOP),finish,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD)
-$(ECO_BUILD)/finish.inputs: FORCE $(ECO_BUILD)/eco.odb
-	@STAMP_TEXT='$(PNR_RUN) $(ECO_FINISH_ENV)' scripts/stamp $@ flow/finish.tcl flow/common.tcl flow/corners.tcl \
-	  flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/eco.odb
-
-$(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.inputs
-	@echo "$(ECO): finish"
-	@$(ECO_FINISH_ENV) PREVIOUS=$(ECO_BUILD)/eco.odb RESULT=$@ \
-	  $(PNR_RUN) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -30 $(ECO_BUILD)/finish.log; exit 1; }
-
-$(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/finish.odb
-	@test -f $@
-
-.PHONY: eco
-eco: $(ECO_BUILD)/final/$(TOP).def
-
-# GDS and pictures of the ECO'd top, the second one around the new cells,
-# which are marked
-$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).def scripts/merge_gds.py $(MACRO_GDS_$(TOP))
-	@echo "$(ECO): GDS"
-	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $< \
-	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(TOP)) \
-	  --gds $(STDCELL_GDS) $(MACRO_GDS_$(TOP)) --map $(LAYER_MAP) --output $@ \
-	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; rm -f $@; exit 1; }
-
-$(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/patch.tsv scripts/eco_picture.py
-	@echo "$(ECO): pictures"
-	@$(PYTHON_KLAYOUT) scripts/eco_picture.py --gds $< --def $(ECO_BUILD)/final/$(TOP).def \
-	  --used $(ECO_BUILD)/reports/eco.rpt --picture $@ --detail $(ECO_BUILD)/final/$(TOP)_cells.png \
-	  > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
-
-# Views of the ECO'd top, one session for each mode and corner as for the
-# released levels
-ECO_VIEWS := $(ECO_BUILD)/views
-eco_model_lib = $(ECO_VIEWS)/$(TOP)_$(1)_$(2).lib
-eco_view_parasitics = $(if $(filter shift,$(1)),$(call eco_model_lib,func,$(2)) $(ECO_VIEWS)/$(TOP)_$(2).spef)
-
-define eco_view_rules
-$(ECO_VIEWS)/$(TOP)_$(1)_$(2).inputs: FORCE $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),$(1),$(2)) \
-  $(call eco_view_parasitics,$(1),$(2))
-	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(TOP),views,$(2)) MACRO_LIBS="$(call VIEW_LIBS_$(TOP),$(1),$(2))" EXTRACTION_RULES=$(EXTRACTION_RULES)' \
-	  scripts/stamp $$@ flow/views.tcl flow/common.tcl flow/$(TOP)/settings.tcl $(ROUTE_HOOKS) \
-	  $(sort constraints/$(TOP)_$(1).sdc $(call SDC_INPUTS,$(TOP))) $(ECO_BUILD)/finish.odb \
-	  $(call VIEW_INPUTS_$(TOP),$(1),$(2)) $(call eco_view_parasitics,$(1),$(2))
-
-$(call eco_model_lib,$(1),$(2)): $(ECO_VIEWS)/$(TOP)_$(1)_$(2).inputs
-	@echo "$(ECO): $(1) $(2) views"
-	@mkdir -p $(ECO_VIEWS)
-	@$(call stage_env,$(TOP),views,$(2)) BUILD_DIR=$(ECO_BUILD) MACRO_LIBS="$(call VIEW_LIBS_$(TOP),$(1),$(2))" \
-	  SDC_FILE=constraints/$(TOP)_$(1).sdc MODE=$(1) CORNER=$(2) PREVIOUS=$(ECO_BUILD)/finish.odb \
-	  EXTRACTION_RULES=$(EXTRACTION_RULES) ROUTE_HOOKS=$(ROUTE_HOOKS) VIEWS_DIR=$(ECO_VIEWS) $(PNR_RUN) flow/views.tcl \
-	  > $(ECO_VIEWS)/$(1)_$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/$(1)_$(2).log; exit 1; }
-endef
-$(foreach m,$(MODES),$(foreach c,$(CORNERS),$(eval $(call eco_view_rules,$(m),$(c)))))
-$(ECO_VIEWS)/$(TOP).lef: $(call eco_model_lib,func,slow)
-	@test -f $@
-
-define eco_sdc_rules
-$(ECO_VIEWS)/$(TOP)_$(1)_sdc.inputs: FORCE $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),func,slow)
-	@STAMP_TEXT='$(PNR_RUN) $(call stage_env,$(TOP),sdc,slow)' \
-	  scripts/stamp $$@ flow/write_sdc.tcl flow/common.tcl constraints/$(TOP)_$(1).sdc \
-	  $(call SDC_INPUTS,$(TOP)) $(ECO_BUILD)/finish.odb $(call VIEW_INPUTS_$(TOP),func,slow)
-
-$(ECO_VIEWS)/$(TOP)_$(1).sdc: $(ECO_VIEWS)/$(TOP)_$(1)_sdc.inputs
-	@echo "$(ECO): $(1) constraints"
-	@$(call stage_env,$(TOP),sdc,slow) BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/$(TOP)_$(1).sdc \
-	  PREVIOUS=$(ECO_BUILD)/finish.odb RESULT_SDC=$$@ $(PNR_RUN) flow/write_sdc.tcl \
-	  > $(ECO_VIEWS)/$(1)_sdc.log 2>&1 || { tail -30 $(ECO_VIEWS)/$(1)_sdc.log; rm -f $$@; exit 1; }
-endef
-$(foreach m,$(MODES),$(eval $(call eco_sdc_rules,$(m))))
-
-ECO_HANDOFF_FILES := $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).v $(ECO_VIEWS)/$(TOP).lef \
-  $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call eco_model_lib,$(m),$(c)))) \
-  $(foreach c,$(CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).spef) \
-  $(foreach m,$(MODES),$(ECO_VIEWS)/$(TOP)_$(m).sdc)
-$(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/finish.odb
-	@test -f $@
-
-eco: $(ECO_HANDOFF_FILES) $(ECO_BUILD)/final/$(TOP).png
-
-# setup and hold at the ECO's registers, before and after
-# (ECO_ENDPOINTS names the changed registers' D pins, in the ECO's make call)
-.PHONY: eco-endpoints
-eco-endpoints: eco
-	@$(foreach b,$(TOP) $(ECO),mkdir -p $(ECO_BUILD)/endpoints_$(b) && \
-	  $(call stage_env,$(TOP),endpoints,slow) $(call corner_env,$(TOP)) BUILD_DIR=$(ECO_BUILD)/endpoints_$(b) \
-	  PREVIOUS=$(BUILD)/$(b)/finish.odb SPEF_FILE=$(BUILD)/$(b)/final/$(TOP).spef ENDPOINTS='$(ECO_ENDPOINTS)' \
-	  REPORT=$(ECO_BUILD)/reports/endpoints_$(b).rpt $(PNR_RUN) scripts/report_endpoints.tcl \
-	  > $(ECO_BUILD)/endpoints_$(b).log 2>&1 || { tail -20 $(ECO_BUILD)/endpoints_$(b).log; exit 1; } ; ) true
-	@$(foreach b,$(TOP) $(ECO),echo "== $(b)" && cat $(ECO_BUILD)/reports/endpoints_$(b).rpt &&) true
-
-# What the ECO changed in the top's timing models, table by table
-.PHONY: eco-model-changes
-eco-model-changes: eco $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(call model_lib,$(TOP),$(m),$(c))))
-	@$(foreach m,$(MODES),$(foreach c,$(CORNERS),python3 scripts/compare_models.py $(call model_lib,$(TOP),$(m),$(c)) \
-	  $(call eco_model_lib,$(m),$(c)) > $(ECO_BUILD)/reports/model_changes_$(m)_$(c).txt && \
-	  echo "$(m) $(c): $$(tail -1 $(ECO_BUILD)/reports/model_changes_$(m)_$(c).txt)" &&)) true
-endif

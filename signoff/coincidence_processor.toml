@@ -1,12 +1,13 @@
 include = "signoff/coincidence_processor.limits.toml"
-design = "designs/coincidence_processor.json"
+design = "designs/coincidence_processor_end_bins.json"
 
 # the partition's views; an early run may point this at a snapshot by -D
 [vars]
 views = "build/sector/views"
 
-# Release 1.3 adds spare cells: cell area and workload power at most 2%
-# above release 1.2's (run r13: 1,028,080 um2 and 126.52 mW)
+# Release 1.3's goals, which release 1.4 keeps: cell area and workload
+# power at most 2% above release 1.2's (run r13: 1,028,080 um2 and
+# 126.52 mW)
 [[goal]]
 figure = "cell_area_um2"
 max = 1048600
@@ -23,7 +24,7 @@ figure = "die_area_um2"
 max = 11750000
 
 [files]
-synth = "build/coincidence_processor/synth/coincidence_processor.v"
+synth = "build/end_bins/synth/coincidence_processor.v"
 def = "build/coincidence_processor/final/coincidence_processor.def"
 gds = "build/coincidence_processor/final/coincidence_processor.gds"
 

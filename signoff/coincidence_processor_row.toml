@@ -5,9 +5,9 @@ design = "designs/coincidence_processor_end_bins.json"
 [vars]
 views = "build/sector_row/views"
 
-# Release 2.0 is release 1.3.1's function in the row floorplan: cell area
-# and workload power at most 3% above release 1.3's and 1.3.1's (runs r14
-# and r15: 1,043,171 um2 and 127.84 mW)
+# Release 2.0's goals, which release 2.1 keeps: cell area and workload power
+# at most 3% above release 1.3's and 1.3.1's (runs r14 and r15: 1,043,171 um2
+# and 127.84 mW)
 [[goal]]
 figure = "cell_area_um2"
 max = 1074500
