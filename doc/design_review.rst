@@ -538,3 +538,42 @@ files for sizes, layers and obstructions.
        specification says so. The front end's fixes use the partition's
        spares.
      - not covered by a run
+
+Defects found after release 2.0
+===============================
+
+Two defects of the function that releases 1.3, 1.3.1 and 2.0 share, found
+with legal input after release. Releases 1.4 and 2.1 carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With a triple into one bank every second cycle, each arriving while
+       the bank starts the one before, a drain sent no word in 30,000
+       cycles and a preset's B response did not come, so the AXI slave
+       answered nothing else, ``SECTOR_CONTROL`` included. Presets and drain
+       reads took a read slot only when the bank's queue was empty.
+     - serious
+     - A waiting preset or drain read takes the read slot after each
+       increment issued while it waits (specification, *Read slots*).
+     - ``make check-repairs``, drain and preset under that load at both
+       bank phases
+   * - D2
+     - On a link at 9.999 ns, a single whose w3 edge fell within 4 ps after
+       a cclk edge was measured one cycle less late than it was: 41 late
+       was accepted and 16 early was dropped as early. The arrival cycle
+       was the pop cycle less a fixed delay, while the FIFO's pointer moves
+       four sclk cycles after the w3 edge.
+     - serious
+     - The arrival cycle is stamped on the core side from the w3 edge, by
+       an arrival count in Gray code and a tag that each single carries
+       through the FIFO (specification, *Acceptance*).
+     - ``make check-repairs``, singles at 9.999, 10.000 and 10.001 ns at
+       the top and the partition

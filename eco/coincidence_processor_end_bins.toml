@@ -1,3 +1,5 @@
+# Release 1.3.1's ECO'd top, which make signoff builds and judges at commit
+# 7b33662. Later tops are built from RTL, so this level is no longer built.
 include = "signoff/coincidence_processor.limits.toml"
 design = "designs/coincidence_processor_end_bins.json"
 
