@@ -33,6 +33,7 @@ PATCHED_BUILD := $(BUILD)/$(PATCHED)
 PATCHED_SYNTH := $(PATCHED_BUILD)/synth/$(TOP).v
 PATCHED_SOURCES := $(PATCHED_BUILD)/src
 PATCHED_PATCH := eco/$(PATCHED).patch
+BENCH_PATCHES := tests/acceptance_edges.patch
 NETLIST_$(ROW_PARTITION) := $(BUILD)/$(PARTITION)/synth/$(PARTITION).v
 NETLIST_$(TOP) := $(PATCHED_SYNTH)
 NETLIST_$(ROW_TOP) := $(PATCHED_SYNTH)
@@ -511,16 +512,18 @@ release-levels: $(RELEASE_PREREQUISITES) \
 
 # The tops' sources: rtl/ and tb/ with the end bins of eco/end_bins.patch,
 # applied to a copy, since tb/ is the locked bench and the patch adds the
-# end bins' tests to a copy of it. Both tops are built from them.
+# end bins' tests to a copy of it. The bench patches add further runs to
+# that copy. Both tops are built from them.
 
 $(PATCHED_BUILD)/src.inputs: FORCE
-	@scripts/stamp $@ $(PATCHED_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst))
+	@scripts/stamp $@ $(PATCHED_PATCH) $(BENCH_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst))
 
 $(PATCHED_SOURCES)/applied: $(PATCHED_BUILD)/src.inputs
 	@echo "$(PATCHED): sources"
 	@rm -rf $(PATCHED_SOURCES) && mkdir -p $(PATCHED_SOURCES)
 	@cp -r rtl tb $(PATCHED_SOURCES)/
 	@patch -s -p1 --no-backup-if-mismatch -d $(PATCHED_SOURCES) < $(PATCHED_PATCH)
+	@$(foreach p,$(BENCH_PATCHES),patch -s -p1 --no-backup-if-mismatch -d $(PATCHED_SOURCES) < $(p) &&) true
 	@touch $@
 
 .PHONY: eco-sources
