@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] .. common.tcl]
 open_stage
 check_constraints
 
-# Core area at the starting utilization, cells and macros together, with
+# Core area at the starting utilization, the frozen RTL's cells and the
+# macros together, with
 # the height in whole rows and the width in whole sites.
 lassign [design_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 foreach library [[ord::get_db] getLibs] {
   set site_master [$library findSite $site]
   if {$site_master ne "NULL"} {

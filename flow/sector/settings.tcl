@@ -2,6 +2,11 @@
 
 # floorplan
 set utilization 0.52
+# The outline is sized from the cells of the frozen RTL's synthesis (commit
+# d21e22c), not from the netlist at hand, so that a repair after the freeze
+# keeps it: release 1.4's repaired RTL has 490,539 um2 and fills the same
+# core to 52.4%.
+set frozen_cell_area 484067
 # Core width over height. Four partitions stacked with three channels must
 # match the height of a die of about 1.3:1 whose top region also holds the
 # histogram banks, which the top's floorplan script checks.

@@ -1,5 +1,5 @@
 # Sector floorplan for the row: the width from the row's step, the height
-# from the netlist's area at the starting utilization
+# from the frozen RTL's cells and the SRAMs at the starting utilization
 source [file join [file dirname [info script]] .. common.tcl]
 open_stage
 check_constraints
@@ -31,7 +31,7 @@ lassign $core_margin margin_x margin_y
 set die_width [expr {$row_step - $channel}]
 set sites [expr {int(($die_width - 2 * $margin_x) / $site_width + 1e-9)}]
 set width [expr {$sites * $site_width}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set rows [expr {round($core_area / $width / $row_height)}]
 set height [expr {$rows * $row_height}]
 set die_height [expr {$height + 2 * $margin_y}]

@@ -5,6 +5,11 @@ set level sector
 
 # floorplan
 set utilization 0.52
+# The outline is sized from the cells of the frozen RTL's synthesis (commit
+# d21e22c), not from the netlist at hand, so that a repair after the freeze
+# keeps it: release 1.4's repaired RTL has 490,539 um2 and fills the same
+# core to 52.4%.
+set frozen_cell_area 484067
 # The row's step is an even number of TopMetal1 strap pitches (14 x 75.6
 # um), so that the top's straps and tracks fall alike over every copy. The
 # partition is the step less one channel wide.
