@@ -160,7 +160,15 @@ if {![info exists diode_reach]} {
 if {![info exists diode_reach] && [llength $guarded] > 0} {
   global_route -start_incremental
   set diodes {}
+  set full {}
   foreach {net reader ratio} $guarded {
+    # Several gates of one net each get a diode, and each diode is a load,
+    # so the diodes stop at the fanout limit.
+    set loads [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$loads >= $fanout_limit} {
+      lappend full [$reader getName]
+      continue
+    }
     set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $antenna_cell] \
       partition_net_diode_[llength $diodes]]
     lappend diodes $diode
@@ -190,7 +198,8 @@ if {![info exists diode_reach] && [llength $guarded] > 0} {
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $report_dir/route_detail_drc.rpt {*}$route_options -verbose 1
-  puts "[llength $diodes] gates of the top on nets into two or more partitions got a diode"
+  puts "[llength $diodes] gates of the top on nets into two or more partitions got a diode,\
+    [llength $full] on nets at the fanout limit did not: $full"
 }
 
 # markers and faults of wiring that the route left
