@@ -12,7 +12,7 @@ module arrival_stamps
   input  logic [1:0] arrival_gray,
   input  logic single_load,
   input  logic [1:0] single_load_tag,
-  output logic [3:0] arrival_offset
+  output logic [2:0] arrival_offset
 );
 
   localparam int SLOTS = 4;
@@ -22,13 +22,14 @@ module arrival_stamps
   // cycle a + 2, where time_q is a. A single loaded while time_q is t is
   // judged in cycle t + 3, and the window unit's limits assume that this
   // is ARRIVAL_DELAY (9) cycles after its arrival, so the offset is
-  // t + 3 - a - 9.
-  localparam logic [3:0] OFFSET_BIAS = 4'd6;
+  // t + 3 - a - 9. A single is judged 8 to 11 cycles after its arrival, so
+  // three bits of time are enough.
+  localparam logic [2:0] OFFSET_BIAS = 3'd6;
 
-  logic [3:0] time_q;
+  logic [2:0] time_q;
   logic [1:0] arrival_synced;
   logic [1:0] arrival_seen;
-  logic [SLOTS-1:0][3:0] stamp;
+  logic [SLOTS-1:0][2:0] stamp;
 
   sync_2ff #(.WIDTH(2)) u_arrival_sync (
     .clock(clock),
@@ -43,7 +44,7 @@ module arrival_stamps
       arrival_seen <= '0;
       stamp <= '0;
     end else begin
-      time_q <= core_time[3:0];
+      time_q <= core_time[2:0];
       arrival_seen <= arrival_synced;
       if (arrival_synced != arrival_seen) begin
         stamp[arrival_synced] <= time_q;
@@ -51,6 +52,6 @@ module arrival_stamps
     end
   end
 
-  assign arrival_offset = single_load ? time_q - stamp[single_load_tag] - OFFSET_BIAS : 4'd0;
+  assign arrival_offset = single_load ? time_q - stamp[single_load_tag] - OFFSET_BIAS : 3'd0;
 
 endmodule

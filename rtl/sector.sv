@@ -107,7 +107,7 @@ module sector
   logic single_load;
   logic [1:0] single_load_tag;
   logic [1:0] arrival_gray;
-  logic [3:0] arrival_offset;
+  logic [2:0] arrival_offset;
 
   logic [31:0] count_accepted;
   logic [31:0] count_late;
@@ -177,6 +177,7 @@ module sector
   sector_registers u_registers (
     .clock(cclk),
     .reset_n(config_reset_n),
+    .test_mode(test_mode),
     .cfg_request(cfg_request),
     .cfg_write(cfg_write),
     .cfg_address(cfg_address),

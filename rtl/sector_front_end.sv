@@ -56,8 +56,6 @@ module sector_front_end
   logic arrival;
   logic [1:0] arrival_count;
   logic [1:0] arrival_count_next;
-  logic [1:0] arrival_tag_q;
-  logic [1:0] stage1_tag_q;
 
   logic [14:0] tick_high;
   logic [4:0] tick_low;
@@ -157,7 +155,8 @@ module sector_front_end
   // so the core side stamps the single's arrival from the edge itself and not
   // from the write pointer four sclk cycles later. A word that is then
   // blocked or not kept only leaves an unused stamp. The single carries the
-  // count's Gray code through the FIFO as its tag.
+  // count's Gray code through the FIFO as its tag. The count can't step
+  // again before the single is written, since a single takes four words.
   assign arrival = link_valid && !link_data[15] && in_single_next && word_index_next == 2'd3;
   assign arrival_count_next = arrival_count + 2'(arrival);
 
@@ -165,13 +164,9 @@ module sector_front_end
     if (!reset_n) begin
       arrival_count <= '0;
       arrival_gray <= '0;
-      arrival_tag_q <= '0;
     end else begin
       arrival_count <= arrival_count_next;
       arrival_gray <= arrival_count_next ^ (arrival_count_next >> 1);
-      if (word_complete) begin
-        arrival_tag_q <= arrival_gray;
-      end
     end
   end
 
@@ -186,11 +181,9 @@ module sector_front_end
       scaled_energy_q <= '0;
       position_q <= '0;
       stage1_valid_q <= 1'b0;
-      stage1_tag_q <= '0;
     end else begin
       stage1_valid_q <= complete_q;
       if (complete_q) begin
-        stage1_tag_q <= arrival_tag_q;
         corrected_time_q <= {tick_high, tick_low, fine} + TIME_BITS'(offset);
         scaled_energy_q <= product[23:10];
         position_q <= table_word[39:10];
@@ -209,7 +202,7 @@ module sector_front_end
   assign push = kept && !fifo_full;
   assign fifo_drop = kept && fifo_full;
   // the window unit adds the sector number in place of the tag
-  assign push_data = {corrected_time_q, is_511, position_q, 1'b0, stage1_tag_q};
+  assign push_data = {corrected_time_q, is_511, position_q, 1'b0, arrival_gray};
 
   // counters
   sector_counter u_count_energy (

@@ -6,6 +6,7 @@
 module sector_registers (
   input  logic clock,
   input  logic reset_n,
+  input  logic test_mode,
 
   // register bus
   input  logic cfg_request,
@@ -95,6 +96,8 @@ module sector_registers (
   logic is_command;
   logic starts_access;
   logic [31:0] read_value;
+  logic config_clock_enable;
+  logic config_clock;
 
   // bus inputs
   always_ff @(posedge clock or negedge reset_n) begin
@@ -143,8 +146,28 @@ module sector_registers (
     endcase
   end
 
-  // configuration registers
+  // The configuration and the crystal data change only in the cycle after
+  // a request or when a table read is answered, so their clock runs only
+  // then. They are most of the partition's flops on the free-running cclk.
+  assign config_clock_enable = request_q || access_state == ACCESS_REQUEST;
+
+  clock_gate u_config_clock_gate (
+    .clock(clock),
+    .enable(config_clock_enable),
+    .test_enable(test_mode),
+    .gated_clock(config_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      soft_reset <= 1'b0;
+    end else begin
+      soft_reset <= request_q && write_q && address_q == SECTOR_CONTROL && wdata_q[1];
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge config_clock or negedge reset_n) begin
     if (!reset_n) begin
       energy_511_low <= '0;
       energy_511_high <= '0;
@@ -153,10 +176,8 @@ module sector_registers (
       pair_window <= '0;
       prompt_window <= '0;
       enable <= 1'b0;
-      soft_reset <= 1'b0;
       crystal_address <= '0;
     end else begin
-      soft_reset <= request_q && write_q && address_q == SECTOR_CONTROL && wdata_q[1];
       if (request_q && write_q) begin
         case (address_q)
           ENERGY_511: begin
@@ -230,7 +251,7 @@ module sector_registers (
   assign access_busy = access_state != ACCESS_IDLE;
 
   // crystal data, written by the bus or by a table read
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge config_clock or negedge reset_n) begin
     if (!reset_n) begin
       crystal_data <= '0;
     end else if (access_state == ACCESS_REQUEST && acknowledge_synced && access_operation == TABLE_READ) begin

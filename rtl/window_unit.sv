@@ -21,7 +21,7 @@ module window_unit
   // FIFO
   input  logic [SINGLE_BITS-1:0] single,
   input  logic single_valid,
-  input  logic [3:0] arrival_offset,
+  input  logic [2:0] arrival_offset,
 
   // peers and partner query
   input  logic [SINGLE_BITS-1:0] next_due_data,
@@ -79,7 +79,8 @@ module window_unit
   localparam int ARRIVAL_DELAY = 9;
 
   logic [TICK_BITS-1:0] core_time_q;
-  logic [TICK_BITS-1:0] arrival_shift;
+  logic [5:0] late_step;
+  logic [5:0] early_step;
   logic [TICK_BITS-1:0] late_limit;
   logic [TICK_BITS-1:0] early_limit;
   logic [TICK_BITS-1:0] ripe_limit;
@@ -173,7 +174,11 @@ module window_unit
     return twice ? 2'd2 : {1'b0, seen};
   endfunction
 
-  assign arrival_shift = {{(TICK_BITS - 4){arrival_offset[3]}}, arrival_offset};
+  // The limits step from core_time_q by a small amount, less the signed
+  // offset. The late step stays within -64 to -1 and the early step within
+  // 0 to 63, so only their low six bits vary.
+  assign late_step = 6'(TIME_LAG - (ARRIVAL_DELAY + LATE_LIMIT + 1)) - {{3{arrival_offset[2]}}, arrival_offset};
+  assign early_step = 6'(TIME_LAG - ARRIVAL_DELAY + EARLY_LIMIT + 1) - {{3{arrival_offset[2]}}, arrival_offset};
 
   // time limits: a single is late at tick <= late_limit and early at
   // tick >= early_limit, the candidate is due next cycle at tick <=
@@ -188,8 +193,8 @@ module window_unit
       sector_q <= '0;
     end else begin
       core_time_q <= core_time;
-      late_limit <= core_time_q + TICK_BITS'(TIME_LAG - (ARRIVAL_DELAY + LATE_LIMIT + 1)) - arrival_shift;
-      early_limit <= core_time_q + TICK_BITS'(TIME_LAG - ARRIVAL_DELAY + EARLY_LIMIT + 1) - arrival_shift;
+      late_limit <= core_time_q + {{(TICK_BITS - 6){1'b1}}, late_step};
+      early_limit <= core_time_q + {{(TICK_BITS - 6){1'b0}}, early_step};
       ripe_limit <= core_time_q + TICK_BITS'(TIME_LAG + 1 - EVAL_DELAY);
       expire_limit <= core_time_q + TICK_BITS'(TIME_LAG - EXPIRE_AGE);
       sector_q <= sector_id;

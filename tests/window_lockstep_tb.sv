@@ -77,7 +77,7 @@ module window_lockstep_tb;
     .single(single),
     .single_valid(single_valid),
     // singles judged at the nominal arrival delay, as release 1.1 took them
-    .arrival_offset(4'd0),
+    .arrival_offset(3'd0),
     .next_due_data(next_due_data),
     .next_due_valid(next_due_valid),
     .opposite_due_data(opposite_due_data),
