@@ -77,7 +77,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 
 
 # clock tree, as in the partition
 set clock_cluster_size 8
-set clock_max_skew 0.15
+# The tree is balanced against the partitions' own insertion, some 1.5 ns
+# behind their clock pins. At 0.15 ns it took 1,775 to 1,849 buffers and up
+# to 2,277 hold delays when that insertion rose by 0.2 ns; 0.3 ns of the
+# domain's 0.7 ns keeps it near 1,550 buffers.
+set clock_max_skew 0.3
 set clock_port_buffer sg13g2_buf_16
 # aclk's gate sits at the root of cclk
 set root_gated_clocks aclk
