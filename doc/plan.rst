@@ -509,6 +509,8 @@ whose test enable is ``test_mode``. The instantiated gates are:
 - aclk, on cclk at the root;
 - each sector's core side, open while the sector is enabled or in its reset
   sequence;
+- each sector's configuration registers and crystal data, open in the cycle
+  after a register request and when a table read is answered;
 - the histogram banks, open while the histogram is enabled or a drain or
   preset is running.
 - each window entry's single, open in a cycle in which the entry loads (24
@@ -720,9 +722,11 @@ face the band between them, where the FIFO's registers are placed. The
 window unit fills the east end next to the east pins. Every SRAM's halo is a
 placement blockage.
 
-A partition's core is sized from its cells and SRAMs at 52% starting
-utilization and a width 3.4 times its height, which makes four of them with
-their channels as tall as the top needs for its banks:
+A partition's core is sized from the frozen RTL's cells and the SRAMs at 52%
+starting utilization and a width 3.4 times its height, which makes four of
+them with their channels as tall as the top needs for its banks. The outline
+stays when a repair after the freeze changes the cells: release 1.4's
+repaired RTL synthesizes to 490,539 um2 and fills the same core to 52.4%.
 
 =====================  ===============  ==================================
 Quantity               Value            From
@@ -867,7 +871,8 @@ core height            1580.04 um       (484,067 + 342,636) / 0.52 /
                                         1005.12, rounded to 418 rows
 die                    1020.60 x        core plus the grid's margins
                        1595.16 um       (1.628 mm2 against 1.636 mm2)
-utilization            52.1%            cells and SRAMs over the core
+utilization            52.1%            cells and SRAMs over the core; the
+                                        repaired RTL's cells fill it to 52.5%
 =====================  ===============  ====================================
 
 Top
@@ -942,7 +947,10 @@ triple path, the banks along the north edge, and the partitions' ``cclk``
 pins on their north edges across the band. The farthest pin, sector 3's,
 lies about 2.7 mm east and 1.3 mm south of the entry, 4.0 mm in all against
 about 2.9 mm in release 1.3, so we expect an insertion delay of about 3.1 to
-3.4 ns against 5.1 ns, and skew under 0.3 ns against 0.7 ns. Each
+3.4 ns against 5.1 ns, and skew under 0.3 ns against 0.7 ns. Both tops'
+trees are built to a skew of 0.3 ns: at 0.15 ns the builder answered a rise
+of 0.2 ns in a partition's own insertion with 1,813 buffers and 2,277
+hold delays at the row top (run r20). Each
 ``sclkN`` enters on the south edge under its partition and drives only
 that partition's ``sclk`` pin, through one buffer in the link row, so its
 insertion stays near release 1.3's 1.0 ns.
