@@ -98,6 +98,7 @@ module sector_registers (
   logic [31:0] read_value;
   logic config_clock_enable;
   logic config_clock;
+  logic reset_clocking;
 
   // bus inputs
   always_ff @(posedge clock or negedge reset_n) begin
@@ -149,7 +150,19 @@ module sector_registers (
   // The configuration and the crystal data change only in the cycle after
   // a request or when a table read is answered, so their clock runs only
   // then. They are most of the partition's flops on the free-running cclk.
-  assign config_clock_enable = request_q || access_state == ACCESS_REQUEST;
+  // The clock also runs while the reset is asserted and for a cycle after,
+  // so that these registers take their reset values in a gate-level
+  // simulation that starts every flop at random, where a reset that is low
+  // from the start acts only at a clock edge.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_clocking <= 1'b1;
+    end else begin
+      reset_clocking <= 1'b0;
+    end
+  end
+
+  assign config_clock_enable = reset_clocking || request_q || access_state == ACCESS_REQUEST;
 
   clock_gate u_config_clock_gate (
     .clock(clock),
