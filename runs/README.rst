@@ -361,3 +361,33 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass; extra rules on the top: latch-up part not ended in 180 min
      - 600,993 and 1.068 million (cells)
+   * - r19
+     - 568b2d3
+     - all four levels
+     - make signoff of the repaired RTL, stopped: sector_row SIGNOFF FAIL on its outline goal (1,643,452 um2), top mutants 83.3% in CI
+     - not kept
+     - 0
+     - not kept
+     - not judged
+     - sector_row drc, lvs pass
+     - partitions four rows taller
+   * - r20
+     - 86b9505
+     - all four levels
+     - make signoff: sector_row SIGNOFF PASS; sector, both tops SIGNOFF FAIL on goals (power 17.14, 131.9, 134.9 mW; row top 1,105,791 um2)
+     - +0.255, +0.713, +0.924, +0.513
+     - 0
+     - +0.099, +0.071, +0.075, +0.087
+     - not judged
+     - drc, lvs pass; extra rules on the row top pass (4,628 s)
+     - 615,118, 603,945, 1.046 and 1.106 million (cells)
+   * - r21
+     - c07171f
+     - all four levels
+     - make signoff: both partitions SIGNOFF PASS; both tops SIGNOFF FAIL on gate-level runs (registers unreset behind the new clock gate)
+     - +0.421, +0.673, +0.867, +1.421
+     - 0
+     - +0.081, +0.093, +0.068, +0.056
+     - not judged
+     - drc, lvs pass
+     - 612,404, 602,869, 1.039 and 1.065 million (cells)
