@@ -5,19 +5,68 @@ Coincidence processor: integration notes
 The coincidence processor is delivered in two floorplans of the same
 function, each a hard block that contains four hardened sector partitions:
 
-- release 1.3.1, 4,005.60 by 2,933.28 um, with the partitions in a column
+- release 1.4, 4,005.60 by 2,933.28 um, with the partitions in a column
   along the west edge and the links from the west;
-- release 2.0, 4,216.32 by 2,986.20 um, with the partitions in a row along
+- release 2.1, 4,216.32 by 2,986.20 um, with the partitions in a row along
   the south edge and the links from the south, for a chip whose link
   receivers lie south of the block (*Release 2.0* below).
 
 This note gives the chip top what the block needs around it and what it
-guarantees. Figures of release 1.3.1 come from the release 1.3 and 1.3.1
-runs r14 and r15 (commit aa6bed2) unless another run is named; release
-1.3.1's top gives the same figures as release 1.3's unless one is given
-for each. Figures of release 2.0 come from run r17. Sections after
-*Release 2.0* describe release 1.3.1; release 2.0 differs from it only as
-its own section says.
+guarantees. Releases 1.4 and 2.1 are releases 1.3.1 and 2.0 with two
+repairs (*Releases 1.4 and 2.1* below), and figures of both come from run
+r22 where that section gives them. The sections after it describe releases
+2.0 and 1.3.1, from runs r14, r15 and r17 (commit aa6bed2 and 3d8ece0),
+and hold for releases 2.1 and 1.4 unless that section says otherwise.
+
+Releases 1.4 and 2.1
+====================
+
+Ports, pins, outlines, clocks, modes, constraints and registers are those
+of releases 1.3.1 and 2.0, and so is the ``ID`` register. The function
+differs in two places (design review, *Defects found after release 2.0*):
+
+- A preset, or a drain read, that waits at a histogram bank takes the
+  bank's read slot after each increment, so it waits for one increment at
+  most. A drain with ``drain_ready`` held high ends within 16,500 cycles
+  of the write to ``DRAIN`` at any load, and a preset answers within a few
+  tens of cycles (18 in the repairs' bench under the heaviest load on one
+  bank). Under such a load some increments now find their bank's queue
+  full and are counted in ``COUNT_HIST_DROP``. The order of a preset
+  against increments and a drain read of one word is in the interface
+  document, *Requests that meet*.
+- Each single's arrival cycle is stamped from the sclk edge that samples
+  its last word, so its measured lateness is the true one or one more at
+  any phase of its link against cclk. Before, a single on a link at
+  9.999 ns whose last word landed within 4 ps after a cclk edge was
+  measured one cycle early.
+
+For the chip:
+
+- Both tops are built from RTL. Release 1.4's top is no longer a
+  metal-only ECO of release 1.3's layout, so every mask of the column top
+  changes, and its ``CONTROL[3]`` is a register of its own on chain 20
+  (aclk), as in release 2.0.
+- Every hand-off file of both products is new: GDS, netlists, abstracts,
+  timing models, parasitics and constraints. The outlines and the pins'
+  sides, layers and order are those of releases 1.3.1 and 2.0.
+- Scan keeps its ports and clocks. Each partition's chains hold 556 flops
+  (sclk) and 758, 758, 758 and 755 (cclk), and the top's 298 (aclk) and 868
+  (cclk), 862 on the last.
+- The partition's configuration registers and crystal data run on a clock
+  gate that opens only for a register access (specification, *Clocks*).
+- Both tops' clock trees are balanced to 0.3 ns (specification, *Row
+  floorplan*, *Clocks and grid*).
+
+=================================  ===============  ===============
+Figure (run r22)                   Release 1.4      Release 2.1
+=================================  ===============  ===============
+workload power, block              125.41 mW        125.80 mW
+workload power, each partition     15.94 mW         15.84 mW
+flat hold at the fast corner       +0.038 ns        +0.010 ns
+cclk skew, insertion (slow)        0.254, 2.88 ns   0.364, 2.92 ns
+aclk skew, insertion (slow)        0.051, 2.70 ns   0.037, 2.87 ns
+each sclk skew, insertion (slow)   0.059, 0.96 ns   0.063, 1.02 ns
+=================================  ===============  ===============
 
 Release 2.0
 ===========

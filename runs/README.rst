@@ -391,3 +391,13 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 612,404, 602,869, 1.039 and 1.065 million (cells)
+   * - r22
+     - d7ad87a
+     - all four levels
+     - make signoff: releases 1.4 and 2.1, four SIGNOFF PASS; --release PASS on both partitions (30 passed)
+     - +0.440, +0.423, +0.815, +1.408
+     - 0
+     - +0.088, +0.076, +0.063, +0.088
+     - not judged
+     - drc, lvs pass
+     - 611,890, 600,423, 1.044 and 1.061 million (cells)
