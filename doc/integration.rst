@@ -166,11 +166,10 @@ What else differs from release 1.3.1
   partition's chains 552 (sclk) and 752 (cclk).
 - Its netlist has 1,665 antenna diodes at the top and 55 in each partition,
   each within 20 um of the gate that it protects.
-- The kit's extra DRC rules have not been judged on its top: in r18 the
-  part with the latch-up rules LU.c and LU.c1 had not ended after 180
-  minutes, while the other eight parts ended. ``signoff run --release`` passes on both row
-  levels, and ``make PRODUCT=row handoff`` writes the set in
-  ``build/handoff_row`` after its model check (run r18).
+- The kit's extra DRC rules pass on release 2.1's top (run r22, 3,881 s),
+  the latch-up rules LU.c and LU.c1 among them. ``signoff run --release``
+  passes on both row levels of release 2.0 (run r18) and on release 2.1's
+  partition (run r22).
 
 Release 1.3.1
 =============

@@ -399,5 +399,5 @@ after the stage, in um2. Each run has a record beside this file.
      - 0
      - +0.088, +0.076, +0.063, +0.088
      - not judged
-     - drc, lvs pass
+     - drc, lvs pass; extra rules on the row top pass (3,881 s)
      - 611,890, 600,423, 1.044 and 1.061 million (cells)

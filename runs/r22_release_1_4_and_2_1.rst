@@ -14,7 +14,12 @@ What was run
   clone): ``make THREADS=8 SIGNOFF_JOBS=6 signoff``, 06:53 to 07:59 (66 minutes).
 - **The kit's extra DRC rules on the row top.** ``make SIGNOFF_JOBS=4
   extra-drc-coincidence_processor_row`` in the same clone, started once
-  the row partition had been signed off.
+  the row partition had been signed off: ``PASS  drc  3 of 3 items
+  passed, 3881 s``, all nine parts of the deck ended, the latch-up part in
+  3,473 s with ``Rule LU.c: 0 error(s)`` and ``Rule LU.c1: 0 error(s)``
+  (on one core, beside the tops' sign-off). On r20's row top the same run
+  passed in 4,628 s. In r18 the latch-up part had not ended in 180
+  minutes; the cause of that was not found.
 - **Release bars.** ``signoff run --release`` on both partitions, each with
   its own ``--out``, in the same clone after their sign-off. The tops' release bars were not run, for time.
 - **Hand-off.** ``make handoff`` and ``make PRODUCT=row handoff`` were not run in r22, for time; the model check that both start with passed in the whole sign-off (4,752 arcs at each top).
