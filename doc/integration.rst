@@ -26,12 +26,15 @@ of releases 1.3.1 and 2.0, and so is the ``ID`` register. The function
 differs in two places (design review, *Defects found after release 2.0*):
 
 - A preset, or a drain read, that waits at a histogram bank takes the
-  bank's read slot after each increment, so it waits for one increment at
-  most. A drain with ``drain_ready`` held high ends within 16,500 cycles
-  of the write to ``DRAIN`` at any load, and a preset answers within a few
-  tens of cycles (18 in the repairs' bench under the heaviest load on one
-  bank). Under such a load some increments now find their bank's queue
-  full and are counted in ``COUNT_HIST_DROP``. The order of a preset
+  bank's read slot after an increment (specification, *Read slots*). A
+  drain with ``drain_ready`` held high and no preset written while it runs
+  ends within 16,500 cycles of the write to ``DRAIN`` at any load, and a
+  preset answers within a few tens of cycles (18 in the repairs' bench
+  under the heaviest load on one bank). While a drain read or a preset
+  waits at a bank, the bank serves an increment in at most every second
+  read slot, so a bank that takes requests in more than half of its read
+  slots can find its queue full. Those increments are dropped and counted
+  in ``COUNT_HIST_DROP``. The order of a preset
   against increments and a drain read of one word is in the interface
   document, *Requests that meet*.
 - Each single's arrival cycle is stamped from the sclk edge that samples

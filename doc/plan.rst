@@ -456,8 +456,8 @@ Drain
 A drain, started from ``DRAIN``, reads all 4096 words in order of word
 number and sends each on ``drain_data`` with ``drain_valid``, waiting for
 ``drain_ready``. With the clear bit set, each word is written to zero in the
-same read-modify-write, so every increment is counted in exactly one drain,
-unless a core soft reset ends the drain (*Resets*).
+same read-modify-write, so every increment that its bank takes is counted
+in exactly one drain, unless a core soft reset ends the drain (*Resets*).
 
 Preset
 ------
@@ -473,13 +473,16 @@ increments. In each read slot a bank serves the oldest request of its queue,
 or else a waiting preset, or else a waiting drain read. While a preset or a
 drain read waits, the slots alternate: after an increment issued while it
 waits, the next read slot goes to the preset, or to the drain read if no
-preset waits. A preset or a drain read therefore waits for at most one
-increment, and takes a read slot at most four cycles after it reaches its
-bank, whatever the increment load. A drain, with ``drain_ready`` held high,
-ends within 16,500 cycles of the write to ``DRAIN``, at most four cycles a
-word. Meanwhile the increments of a bank that takes a request in every read
-slot find its queue full at times, and are dropped and counted in
-``COUNT_HIST_DROP``.
+preset waits. Whatever the increment load, a preset waits for at most one
+increment and takes a read slot at most four cycles after it reaches its
+bank. A drain read waits for at most one increment, or for two and the
+preset when a preset waits too, so it takes a read slot at most eight cycles
+after it reaches its bank. A drain, with ``drain_ready`` held high and no
+preset written while it runs, ends within 16,500 cycles of the write to
+``DRAIN``. While a drain read or a preset waits at a bank, the bank serves
+an increment in at most every second read slot, so a bank that takes
+requests in more than half of its read slots can find its queue full. Those
+increments are dropped and counted in ``COUNT_HIST_DROP``.
 
 Increments issued before a preset's read slot are overwritten by it, and those
 still queued then add to the preset value. The order of a preset and a drain

@@ -7,8 +7,8 @@ module load_phase_tb;
   localparam longint CCLK_FIRST_RISE = 5_000;
   localparam int RESET_CYCLES = 8;
 
-  // bounds, in cclk cycles from the write being taken; a drain ends within
-  // four cycles a word at any load
+  // bounds, in cclk cycles from the write being taken; a drain without
+  // presets ends within 16,500 cycles at any load
   localparam int PRESET_BOUND = 64;
   localparam int DRAIN_BOUND = 16_500;
 
