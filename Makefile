@@ -183,7 +183,10 @@ endef
 
 # pictures and aggregate targets of one level
 define level_rules
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place_detail.odb scripts/layout_picture.tcl
+$(BUILD)/$(1)/picture.inputs: FORCE $(BUILD)/$(1)/place_detail.odb
+	@scripts/stamp $$@ scripts/layout_picture.tcl $(BUILD)/$(1)/place_detail.def
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/picture.inputs
 	@echo "$(1): picture"
 	@DEF_FILE=$(BUILD)/$(1)/place_detail.def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" PICTURE=$$@ \
@@ -197,16 +200,23 @@ pictures: $(BUILD)/$(1)/$(1).png
 $(BUILD)/$(1)/final/$(MODULE_$(1)).def: $(BUILD)/$(1)/finish.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/final/$(MODULE_$(1)).gds: $(BUILD)/$(1)/final/$(MODULE_$(1)).def scripts/merge_gds.py $(MACRO_GDS_$(1))
+$(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/final/$(MODULE_$(1)).def $(MACRO_GDS_$(1))
+	@scripts/stamp $$@ scripts/merge_gds.py $(BUILD)/$(1)/final/$(MODULE_$(1)).def $(STDCELL_GDS) $(MACRO_GDS_$(1)) \
+	  $(MACRO_LEFS_$(1)) $(LAYER_MAP)
+
+$(BUILD)/$(1)/final/$(MODULE_$(1)).gds: $(BUILD)/$(1)/gds.inputs
 	@echo "$(1): GDS"
-	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $$< \
+	@$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $(BUILD)/$(1)/final/$(MODULE_$(1)).def \
 	  --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS_$(1)) \
 	  --gds $(STDCELL_GDS) $(MACRO_GDS_$(1)) --map $(LAYER_MAP) --output $$@ \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
 
-$(BUILD)/$(1)/final/$(MODULE_$(1)).png: $(BUILD)/$(1)/final/$(MODULE_$(1)).def scripts/layout_picture.tcl
+$(BUILD)/$(1)/final_picture.inputs: FORCE $(BUILD)/$(1)/final/$(MODULE_$(1)).def
+	@scripts/stamp $$@ scripts/layout_picture.tcl $(BUILD)/$(1)/final/$(MODULE_$(1)).def
+
+$(BUILD)/$(1)/final/$(MODULE_$(1)).png: $(BUILD)/$(1)/final_picture.inputs
 	@echo "$(1): routed picture"
-	@DEF_FILE=$$< TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
+	@DEF_FILE=$(BUILD)/$(1)/final/$(MODULE_$(1)).def TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" PICTURE=$$@ \
 	  $(OPENROAD_RUN) scripts/layout_picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
@@ -412,13 +422,16 @@ check-floorplan-row-cases: $(BUILD)/$(ROW_PARTITION)/place_detail.odb $(BUILD)/$
 .PHONY: row-placement-figures
 row-placement-figures: $(BUILD)/$(ROW_TOP)/reports/band_paths.rpt \
   $(foreach l,$(ROW_LEVELS),$(BUILD)/$(l)/congestion.png)
-$(BUILD)/$(ROW_TOP)/reports/band_paths.rpt: $(BUILD)/$(ROW_TOP)/place_detail.odb scripts/band_paths.tcl
+$(BUILD)/$(ROW_TOP)/band_paths.inputs: FORCE $(BUILD)/$(ROW_TOP)/place_detail.odb
+	@scripts/stamp $@ scripts/band_paths.tcl $(BUILD)/$(ROW_TOP)/place_detail.odb
+$(BUILD)/$(ROW_TOP)/reports/band_paths.rpt: $(BUILD)/$(ROW_TOP)/band_paths.inputs
 	@echo "$(ROW_TOP): band paths"
-	@$(call stage_env,$(ROW_TOP),band_paths,slow) PREVIOUS=$< REGION=band COUNT=20 REPORT=$@ \
+	@$(call stage_env,$(ROW_TOP),band_paths,slow) PREVIOUS=$(BUILD)/$(ROW_TOP)/place_detail.odb REGION=band COUNT=20 REPORT=$@ \
 	  $(PNR_RUN) scripts/band_paths.tcl > $(BUILD)/$(ROW_TOP)/band_paths.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(ROW_TOP)/band_paths.log; rm -f $@; exit 1; }
-$(foreach l,$(ROW_LEVELS),$(BUILD)/$(l)/congestion.png): $(BUILD)/%/congestion.png: $(BUILD)/%/place_detail.odb \
-  scripts/congestion_picture.py
+$(foreach l,$(ROW_LEVELS),$(BUILD)/$(l)/congestion.inputs): $(BUILD)/%/congestion.inputs: FORCE $(BUILD)/%/place_detail.odb
+	@scripts/stamp $@ scripts/congestion_picture.py $(BUILD)/$*/place_detail.def $(BUILD)/$*/reports/congestion.rpt
+$(foreach l,$(ROW_LEVELS),$(BUILD)/$(l)/congestion.png): $(BUILD)/%/congestion.png: $(BUILD)/%/congestion.inputs
 	@echo "$*: congestion map"
 	@$(PYTHON_KLAYOUT) scripts/congestion_picture.py --def $(BUILD)/$*/place_detail.def \
 	  --lef $(MACRO_LEFS_$*) --congestion $(BUILD)/$*/reports/congestion.rpt --picture $@ \
