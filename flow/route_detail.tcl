@@ -25,6 +25,17 @@ repair_routed $routed_setup_margin $routed_hold_margin $limit_margin $rules $rou
 # is repaired once more on the fast corner's extraction.
 set fast_rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capacitance_scale fast] \
   $build_dir/extraction_fast.rules]
+
+# Flat timing counts the cclk ports' budgets from the mean clock arrival
+# over every register of the block, the partitions' included, which this
+# session cannot see. On the row top that mean came 0.084 ns earlier at the
+# fast corner than the one here (r22), and drain_ready read +0.010 ns of
+# hold flat. Where the settings give port_hold_allowance, the listed cclk
+# inputs are repaired with their minimum delay lowered by it.
+if {[info exists port_hold_allowance]} {
+  lassign $port_hold_allowance allowance ports
+  set_input_delay -min [expr {-$allowance}] {*}[at_mean_arrival cclk] -add_delay [get_ports $ports]
+}
 repair_routed_hold $routed_setup_margin $routed_hold_margin $fast_rules $route_options
 
 # Diodes that the repairs above left away from their gates are taken out

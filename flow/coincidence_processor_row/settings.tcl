@@ -123,6 +123,8 @@ set antenna_margin 15
 # ordinary margin is kept.
 set routed_setup_margin 0.05
 set routed_hold_margin 0.03
+# cclk inputs held to flat timing's earlier reference (route_detail.tcl)
+set port_hold_allowance {0.1 {drain_ready rst_n}}
 
 # Finish. The extraction rules are nominal, and the corners are read with
 # the spread of the kit's other rule sets on wire capacitance, as sign-off
