@@ -119,13 +119,22 @@ Address  Name                  Type  Fields
 
 A triple dropped at the emission queue counts only in ``COUNT_QUEUE_DROP``.
 
-A soft reset written to ``CONTROL`` resets the core (not ``core_time``, the
-control registers or the partitions) and completes before the B response.
-The same write sets bits 0, 2 and 3, which the core reset then leaves as they
-are, so it must carry their wanted values. The soft reset ends a running
-drain, and ``STATUS[4]`` falls. The words after the last one taken on
-``drain_data`` are lost, and a clearing drain may already have cleared up
-to six of them.
+``rst_n`` clears ``CONTROL[2]`` and ``CONTROL[3]`` through the control reset,
+and the core reset leaves them as they are. ``ID`` does not show whether a
+block has these bits, so software finds either one by writing 1 to it and
+reading it back. A block without the bit reads it as 0, like any bit that
+no field names, and a write of 1 to it as such a probe is allowed. Software
+that writes ones to bits of ``CONTROL`` that it does not use sets both bits:
+a write of 32'hFFFF_FFFD reads back as 32'h0000_000D and leaves multiples
+out of the histogram and lifetimes beyond its range in the end bins.
+
+A soft reset written to ``CONTROL`` resets the core, not ``core_time``, the
+control registers or the partitions (specification, *Resets*), and
+completes before the B response. The same write sets bits 0, 2 and 3,
+which the core reset leaves as they are, so it must carry their wanted
+values. The soft reset ends a running drain, and ``STATUS[4]`` falls. The
+words after the last one taken on ``drain_data`` are lost, and a clearing
+drain may already have cleared some of them (specification, *Resets*).
 
 A write to ``DRAIN`` while a drain runs is ignored as a whole, its clear bit
 too. ``STATUS[4]`` falls after the last word has been taken on the drain
@@ -134,26 +143,22 @@ port.
 Multiples and the histogram
 ---------------------------
 
-``CONTROL[2]`` was added in release 1.1. While it is set, a triple with the
-multiple flag makes no increment request. It is sent on ``triple_data`` as
-before, with bit 7 set, and counted in ``COUNT_MULTIPLE``, and in
-``COUNT_OUTSIDE`` when its bin or voxel is out of range (*End bins*), but it reaches no
-bin and is never counted in ``COUNT_HIST_DROP``. Triples without the flag are
-histogrammed as before. ``rst_n`` clears the bit through the control reset,
-so after reset the block behaves as release 1.0 did for software that
-writes 0 to the bits of ``CONTROL`` that it does not use. Release 1.0's
-register test wrote 32'hFFFF_FFFD there; such a write now sets bits 2 and 3.
+``CONTROL[2]`` keeps triples with the multiple flag out of the histogram.
+While it is set, such a triple reaches no bin and is never counted in
+``COUNT_HIST_DROP``. It is still sent on ``triple_data`` with bit 7 set and
+counted in ``COUNT_MULTIPLE``, and in ``COUNT_OUTSIDE`` when its bin or
+voxel is out of range (*End bins*). The bit has no effect on triples without
+the flag.
 
-The histogram reads the bit once for each triple, in the cclk cycle in which
-the triple leaves the emission-time unit. Counted in ``core_time``, that
-*read cycle* is the anchor's evaluation cycle plus 19 (P in the
-specification) plus the triple's wait in the emission queue. A triple whose
-anchor waits behind no older 511 keV single of its sector, and which waits no
-cycle in the emission queue (no anchor of a lower sector in its evaluation
-cycle and no older triple queued), is read when ``core_time`` equals its
-anchor's tick plus 75. The queue takes one triple a cycle in sector order,
-so of two such anchors of one tick in sectors 0 and 1, the second is read
-one cycle later.
+The histogram reads the bit once for each triple (specification,
+*Histogram*). Counted in ``core_time``, that *read cycle* is the anchor's
+evaluation cycle plus P = 19 (specification, *Emission-time unit*) plus the
+triple's wait in the emission queue. A triple whose anchor waits behind no
+older 511 keV single of its sector, and which waits no cycle in the
+emission queue (no anchor of a lower sector in its evaluation cycle and no
+older triple queued), is read when ``core_time`` equals its anchor's tick
+plus 75. The queue takes one triple a cycle in sector order, so of two such
+anchors of one tick in sectors 0 and 1, the second is read one cycle later.
 
 A write to ``CONTROL`` changes the bit at the aclk edge one aclk cycle (two
 cclk cycles) before ``axi_bvalid`` rises. If ``axi_bvalid`` is first high in
@@ -178,29 +183,20 @@ the new value.
 End bins
 --------
 
-``CONTROL[3]`` was added in release 1.3.1. While it is set, a triple whose
-voxel lies in the grid and whose bin lies below 0 is given bin 0, and one
-whose bin lies above 31 is given bin 31. Such a triple is then in range: it
+``CONTROL[3]`` keeps lifetimes below the histogram's range in bin 0 and
+those above it in bin 31, for triples whose voxel lies in the grid
+(specification, *Emission-time unit*, step 9). Such a triple is in range: it
 is histogrammed like any other, it is sent with bit 12 of ``triple_data``
 set and the end bin in bits 17 to 13, and it is not counted in
 ``COUNT_OUTSIDE``. A triple whose voxel lies outside the grid is counted in
-``COUNT_OUTSIDE`` and not histogrammed, whatever its bin. An end bin
-saturates at 65,535 like every bin, and back-to-back hits on one end bin
-count exactly, as on any bin. With the bit clear the block behaves as
-release 1.3 did. Bits 17 to 13 of ``triple_data`` carry no meaning while
-bit 12 is clear.
+``COUNT_OUTSIDE`` and not histogrammed, whatever its bin. Bits 17 to 13 of
+``triple_data`` carry no meaning while bit 12 is clear.
 
 Bin 0 lies in bank 0 and bin 31 in bank 3, so while the bit is set the
 lifetimes beyond the range load only those two banks. Requests for one
 word merge in the bank's queue, but where most lifetimes fall beyond the
 range and the voxels differ, one bank can take every request, and a burst
 above one request every two cycles can be counted in ``COUNT_HIST_DROP``.
-
-Software that writes ones to unused bits of ``CONTROL`` (release 1.0's
-register test wrote 32'hFFFF_FFFD) now also sets the bit, which reads back 1.
-The ``ID`` register is that of release 1.3, so software finds the bit by
-writing 1 to it and reading it back, which is allowed as a probe on a block
-of release 1.3 as well, where it reads back 0.
 
 The bit acts before ``CONTROL[2]``: a multiple that is given an end bin is
 in range and not counted in ``COUNT_OUTSIDE``, but while ``CONTROL[2]`` is
@@ -223,9 +219,7 @@ earlier the old one.
 
 A write that also requests a core soft reset changes the bit when the
 write is taken, before the core reset, as it changes ``CONTROL[2]``, and
-every triple finished after the B response takes the new value. ``rst_n``
-clears the bit through the control reset. The core reset leaves it as it
-is.
+every triple finished after the B response takes the new value.
 
 Sector registers
 ================
@@ -297,12 +291,12 @@ Crystal command against a front-end lookup     the lookup goes first, the comman
 Crystal command while the sclk side is reset   SLVERR, nothing written or read, also while ``SECTOR_STATUS[3]`` is 0
 Crystal command in flight at a link drop       OKAY if served before sclk stops, otherwise SLVERR after the drain (*Sector registers*)
 Counter read while its side is in reset        SLVERR, reads 0 (sclk-side counters also while ``SECTOR_STATUS[3]`` is 0)
-Drain against increments on one bank           in read-slot order, a waiting drain read taking the slot after each increment; the drain counts every increment issued before its read of the word (specification, *Read slots*)
-Preset against increments on one word          in read-slot order, a waiting preset taking the slot after each increment; the preset overwrites the increments issued before it, and those still queued add to it
-Preset against a drain read of one word        order free; the drain sends the word as it was before or after the preset
-Two triples on one release cycle               lower anchor sector sent with shared flag; the other counted in ``COUNT_SHARED``, both histogrammed (multiples not while ``CONTROL[2]`` is set)
-Same-tick singles of one sector                evaluated in key order in consecutive cycles; released by their own ticks
-Anchors of several sectors in one cycle        all accepted, queued in sector order
+Drain against increments on one bank           in read-slot order; the drain counts every increment issued before its read of the word (specification, *Read slots*)
+Preset against increments on one word          in read-slot order, with the outcome that the specification gives (*Read slots*)
+Preset against a drain read of one word        order free (specification, *Read slots*)
+Two triples on one release cycle               lower anchor sector sent with the shared flag, the other counted in ``COUNT_SHARED`` (specification, *Release store*)
+Same-tick singles of one sector                evaluated in consecutive cycles (specification, *Evaluation*), each triple released by its own latest tick
+Anchors of several sectors in one cycle        all accepted, queued in sector order (specification, *Triple assembler*)
 Sector disable or soft reset in traffic        block, drain, reset, hold, release (specification, *Sector reset sequence*)
 Core soft reset in traffic                     triples in flight are lost; ``core_time`` runs on
 ``CONTROL[2]`` written in traffic              each triple takes the value of its read cycle (*Multiples and the histogram*)

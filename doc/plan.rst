@@ -17,14 +17,21 @@ in *Coincidence processor: design review*.
 Levels and names
 ================
 
-============  ==========================  =====================================
-Level         Module                      Instances
-============  ==========================  =====================================
-Partition     ``sector``                  ``u_sector0`` to ``u_sector3``
-Top           ``coincidence_processor``   one
-============  ==========================  =====================================
+The block is built in two floorplans of one function, from the same
+sources. Release 1.4 has its partitions in a column along the west edge
+(*Floorplan*), and release 2.1 in a row along the south edge (*Row
+floorplan*). Each floorplan has its own two levels:
 
-The partition is hardened once and placed four times. It takes no parameter
+=============================  ==========================  =========  ==============================
+Level                          Module                      Floorplan  Instances
+=============================  ==========================  =========  ==============================
+``sector``                     ``sector``                  column     ``u_sector0`` to ``u_sector3``
+``coincidence_processor``      ``coincidence_processor``   column     one
+``sector_row``                 ``sector``                  row        ``u_sector0`` to ``u_sector3``
+``coincidence_processor_row``  ``coincidence_processor``   row        one
+=============================  ==========================  =========  ==============================
+
+A partition is hardened once and placed four times. It takes no parameter
 override, so its sector number comes in on the tied input ``sector_id``.
 Sector k+1 (mod 4) is sector k's *next* sector, k+2 its *opposite* and k+3
 its *previous*. The timing modes are ``func`` and ``shift``.
@@ -157,8 +164,9 @@ Bits       Field   Meaning
 [0]                0
 =========  ======  ==============================================
 
-In the FIFO, bits 2 to 0 hold the arrival tag (*Acceptance*) in place of the
-sector number, which the window unit sets.
+In the FIFO, bits 1 and 0 hold the arrival tag (*Acceptance*) and bit 2
+is 0. The window unit puts the sector number and the 0 of bit 0 back in
+their place.
 
 The *key* of a single is its 30-bit time followed by its sector number.
 Singles are ordered by key. Two singles of one sector with equal times are
@@ -216,7 +224,7 @@ output reads an empty entry's single, because its flags are clear and a
 selection without a match falls back to entry 0, which never takes a
 neighbour's. The singles are cleared only by the core side's asynchronous
 reset, which does not need the clock. They are 1,464 of the partition's
-3,549 flip-flops, and each accepted single clocks only the occupied entries
+3,575 flip-flops (*Size*), and each accepted single clocks only the occupied entries
 from its place up. The flags (valid, evaluated, match) change in most
 cycles and stay on the sector's core clock.
 
@@ -260,9 +268,6 @@ For each of the four due singles the partition returns:
   sides of S, saturated at 2, and the latest earlier pair candidate by key,
   which is S's *partner*.
 
-A due single's results reach the partition's ports ``RESULT_LATENCY`` cycles
-after it appears on its own sector's ``due_data``.
-
 Partner check
 -------------
 
@@ -270,8 +275,12 @@ Whether the partner Y has a second candidate of its own can only be judged in
 the anchor's sector. The top therefore sends the partner's time back to the
 anchor's partition on ``partner_time``. That partition counts its 511 keV
 entries within ``PAIR_WINDOW`` of Y on both sides, saturated at 2, and
-returns the count on ``partner_count`` ``PARTNER_LATENCY`` cycles later. The
-anchor itself is always among them, so the count is at least 1.
+returns the count on ``partner_count``. The anchor itself is always among
+them, so the count is at least 1.
+
+The cycles in which the match results and the partner count reach the
+partition's pins (``RESULT_LATENCY`` and ``PARTNER_LATENCY``) are given in
+the interface document (*Partition ports*).
 
 Budgets
 -------
@@ -295,8 +304,8 @@ the front end's shortest latency), so a window of 24 never pushes out a live
 entry while singles arrive at or after their tick. Singles that arrive up to
 ``EARLY_LIMIT`` cycles ahead of their tick live that much longer, and at the
 peak rate they can need 25 entries; the window then pushes out a live entry
-and counts it in ``COUNT_EVICTED``. The planned 16 entries would hold windows
-of about one tick only.
+and counts it in ``COUNT_EVICTED``. A window of 16 entries would hold pair
+and prompt windows of about one tick only.
 
 A triple must be finished before its release cycle, 96 cycles after its
 latest tick. From the anchor's evaluation the path takes
@@ -364,12 +373,11 @@ prompt, with positions in millimetres and times in fine units.
 10. The voxel index per axis is ``(P - GRID_ORIGIN) >> VOXEL_SHIFT`` and must
     lie in 0 to 7. The voxel number is ``vz * 64 + vy * 8 + vx``.
 
-A triple whose bin or voxel is out of range (after step 9) is sent but not
-histogrammed, and counted. Since release 1.3.1 software can keep the lifetimes beyond the
-histogram's range in its end bins with ``CONTROL[3]``, which the unit reads
-in the step that forms the bin, one cycle before the triple leaves it. The
-interface document gives the cycle from which a write takes effect (*End
-bins*).
+A triple whose bin or voxel is out of range after step 9 is sent but not
+histogrammed, and counted in ``COUNT_OUTSIDE``. The unit reads
+``CONTROL[3]`` in the step that forms the bin, one cycle before the triple
+leaves the unit. The interface document gives the cycle from which a write
+takes effect (*End bins*).
 
 From the due single to the release store the path takes P = 19 cycles
 without queue wait: 5 to the top's aligned inputs, 2 in the assembler and
@@ -425,14 +433,13 @@ its lane within the word ``bin[1:0]`` (lane j in bits 16j+15 to 16j). The
 word lies in bank ``bin[3:2]`` at bank address ``{voxel, bin[4]}``, so a
 point source spreads over the four banks by lifetime.
 
-A finished triple that is histogrammed becomes an increment request as it
+A finished triple that is in range becomes an increment request as it
 leaves the emission-time unit, whether it is sent or not, while the
-histogram is enabled. Since release 1.1, software can leave multiples out
-with ``CONTROL[2]``. While that bit is set, a triple with the multiple flag
-makes no request, so it reaches no bin and is never dropped at a bank queue,
-but it is sent and counted as before. The bit is read in the same cycle as
-the enable, and the interface document gives the cycle from which a write
-takes effect (*Multiples and the histogram*). Each bank:
+histogram is enabled (``CONTROL[0]``). While ``CONTROL[2]`` is set, a
+triple with the multiple flag makes no request. Both bits are read in the
+cycle in which the triple leaves the unit, and the interface document gives
+the cycle from which a write takes effect (*Multiples and the histogram*).
+Each bank:
 
 - keeps a queue of 4 requests. A request for a word that is already queued
   and not yet started is merged into that entry, which holds a count of up
@@ -502,9 +509,9 @@ Clock                         func        shift                Domain
 
 The sclk domains and cclk are asynchronous. aclk is cclk through a clock gate
 that opens every other cycle, so it rises on every second cclk rising edge
-and paths between cclk and aclk are timed. ``aclk_phase`` is registered on
-cclk and is high in the cclk cycle that starts with an aclk rising edge, so
-the chip's AXI master can run on cclk.
+and paths between cclk and aclk are timed. The output ``aclk_phase``
+(interface document, *Top ports*) is registered on cclk and marks aclk's
+rising edges, so the chip's AXI master can run on cclk.
 
 Clock gates sit behind the wrapper ``clock_gate`` on ``sg13g2_slgcp_1``,
 whose test enable is ``test_mode``. The instantiated gates are:
@@ -513,9 +520,11 @@ whose test enable is ``test_mode``. The instantiated gates are:
 - each sector's core side, open while the sector is enabled or in its reset
   sequence;
 - each sector's configuration registers and crystal data, open in the cycle
-  after a register request and when a table read is answered;
+  after a register request, while a crystal command or an sclk counter read
+  waits for its answer, and while the partition's reset is asserted and
+  for one cycle after;
 - the histogram banks, open while the histogram is enabled or a drain or
-  preset is running.
+  preset is running;
 - each window entry's single, open in a cycle in which the entry loads (24
   in each partition, see *The window*).
 
@@ -545,16 +554,14 @@ Sector sclk side      the sector's reset sequence (``rst_n`` low      sclk
 
 The core reset clears the triple assembler, emission-time unit, release
 store, histogram pipelines and the top's counters. The control reset clears
-the AXI slave and the top's registers. A core soft reset leaves the top's
-registers as they are, so the histogram enable, ``CONTROL[2]`` and
-``CONTROL[3]`` keep the values written with it. It ends a running drain, and
-``STATUS[4]`` falls. The words that a clearing drain has cleared but not
-sent are lost. They are at most the word on the drain port, one in the
-port's skid register and one in each bank's drain buffer, since a drain
-holds at most four words in the banks. The sector configuration reset
-clears the partition's registers (energy and match windows, enable, crystal
-access registers), which survive link drops. No reset clears the crystal
-tables or the histogram memory.
+the AXI slave and the top's registers, which a core soft reset leaves as
+they are. A core soft reset ends a running drain. The words that a clearing
+drain has cleared but not sent are then lost. They are at most six: the word
+on the drain port, one in the port's skid register and one in each bank's
+drain buffer, since a drain holds at most four words in the banks. The
+sector configuration reset clears the partition's registers (energy and
+match windows, enable, crystal access registers), which survive link drops.
+No reset clears the crystal tables or the histogram memory.
 
 Sector reset sequence
 ---------------------
@@ -614,45 +621,46 @@ Scan
 
 In ``shift`` mode ``test_mode`` holds every reset off and opens every clock
 gate, and ``scan_en`` is 1. Chains never mix clocks, hold at most 1,000
-flops, and never end on a synchronizer's first stage. The first synthesis
-has about 550 sclk flops and 3,000 cclk flops per partition, and about 300
-aclk flops and 9,500 cclk flops in the top. So the partition has five chains
-(``scan_in[4:0]``): chain 0 on sclk and chains 1 to 4 on cclk, about 750
-flops each. The top brings the partitions' chains to ``scan_in[19:0]`` and
-``scan_out[19:0]`` (sector k on bits 5k to 5k+4) and has twelve chains of
-its own on bits 20 to 31: chain 20 on aclk and chains 21 to 31 on cclk,
-about 870 flops each.
+flops, and never end on a synchronizer's first stage. A partition has about
+560 sclk flops and 3,030 cclk flops, and the top about 300 aclk flops and
+9,540 cclk flops, spare flops included (chain reports of run r22). So the
+partition has five chains (``scan_in[4:0]``): chain 0 on sclk and chains 1
+to 4 on cclk, about 750 flops each. The top brings the partitions' chains
+to ``scan_in[19:0]`` and ``scan_out[19:0]`` (sector k on bits 5k to 5k+4)
+and has twelve chains of its own on bits 20 to 31: chain 20 on aclk and
+chains 21 to 31 on cclk, about 870 flops each. Both floorplans have the
+same chains.
 
 Size
 ====
 
-The synthesis of the frozen RTL (commit 313a3ea) gives these counts at the
-slow corner; the first one (run record r01) gave 36,767 and 44,000.
+In run r22 sign-off counted these cells in the synthesized netlists, which
+are the same for both floorplans. The last column is the size that was
+planned for each level.
 
-=========================  =========  ===============  ==========  ===========
-Level                      Cells      Without buffers  Registers   Planned
-=========================  =========  ===============  ==========  ===========
-sector (each of four)      36,618     31,297           3,549       15,000
-coincidence_processor      43,789     40,651           9,820       18,000
-=========================  =========  ===============  ==========  ===========
+=========================  =========  ========================  ==========  ========
+Level                      Cells      Without buffers and ties  Registers   Planned
+=========================  =========  ========================  ==========  ========
+sector (each of four)      35,728     30,840                    3,575       15,000
+coincidence_processor      43,508     40,576                    9,826       18,000
+=========================  =========  ========================  ==========  ========
 
-The block holds about 190,000 cells where the plan estimated 78,000. The
-window depth cannot come down to meet the estimate, because the window
-budget above needs 22 entries and the accepted range ends at 24. Most of the
+The block holds about 186,000 cells, where about 78,000 were planned. The
+window depth cannot come down to meet the plan, because the window budget
+above needs 22 entries and the accepted range ends at 24. Most of the
 partition is the window: 24 entries of about 930 cells (an insertion
 compare, expiry, four compare lanes and the partner lane) and six priority
-selects of 61 bits. The planned sizes are corrected to these figures.
+selects of 61 bits.
 
 Spare cells
 ===========
 
-Since release 1.3 both levels carry spare cells, so that a late fix can be
-made in the metal masks alone. A fix uses the spares as they are placed:
-its gates are rewired from their tie cells, and only the changed nets are
-routed again.
+Every level carries spare cells, so that a late fix can be made in the
+metal masks alone. A fix uses the spares as they are placed: its gates are
+rewired from their tie cells, and only the changed nets are routed again.
 
-The mix comes from the fixes made so far: release 1.1's change took 16
-gates and one register at the top. So a *group* holds 15 gates, about one
+A register bit added to the top, with its decode, read-back and use, takes
+about 16 gates and one register. So a *group* holds 15 gates, about one
 such fix with some choice of gate, and a few groups near one another hold
 a fix of any likely kind:
 
@@ -675,10 +683,10 @@ from sizing and removal. A spare flop has its reset tied high through a
 ``sg13g2_tiehi``, its clock on the tree of its region's clock and its scan
 pins on that clock's chain, so a fix that uses it changes neither the tree
 nor the chains. The flops go into every third group only, because the tree
-builder reacts to new sinks as a whole: with a flop in each of the
-partition's 30 groups it rebalanced the tree to 801 clock cells (633
+builder reacts to new sinks as a whole. In run r14 a flop in each of the
+partition's 30 groups made it rebalance the tree to 801 clock cells (633
 without spares), and the workload drew 17.14 mW against 16.26 mW. With 11
-flops the tree has 642 clock cells.
+flops the tree had 642 clock cells.
 
 The groups follow the data flow. The spare stage clusters the placed logic
 of a level by k-means into as many clusters as the level has groups, and
@@ -687,37 +695,45 @@ clusters that hold most of that clock's registers, and a group's flop sits
 beside the register of its clock nearest to the group. The partition has 8
 groups on sclk, which fall in the front end, and 22 on cclk, in the window.
 The top has 6 on aclk, which fall among the control registers, and 34 on
-cclk, over the triple path and the histogram banks' logic.
+cclk, over the triple path and the histogram banks' logic. The row
+floorplan's levels have the same mix, groups and ties, placed by the same
+rule in their own floorplans. Its link row holds none (*Row floorplan*,
+*Top*).
 
-=======================================  ================  ================
-Figure                                   Partition         Top
-=======================================  ================  ================
-groups on sclk or aclk, and on cclk      8 and 22          6 and 34
-spare gates and flops                    450 and 11        600 and 14
-tie cells                                131               174
-share of the level's cells               1.05% of 44,072   1.10% of 55,790
-area, ties included (um2)                5,732             7,595
-farthest cell from a group (um)          338               762
-farthest register from a spare flop      384 and 615       452 and 922
+The figures below are the spare stage's report at global placement and the
+cell counts at the end of the flow, of run r22.
+
+=======================================  ===============  ===============  ===============  ===============
+Figure                                   ``sector``       ``sector_row``   Top (column)     Top (row)
+=======================================  ===============  ===============  ===============  ===============
+groups on sclk or aclk, and on cclk      8 and 22         8 and 22         6 and 34         6 and 34
+spare gates and flops                    450 and 11       450 and 11       600 and 14       600 and 14
+tie cells                                131              131              174              174
+area, ties included (um2)                5,732            5,732            7,595            7,595
+share of the level's cells               1.03% of 44,847  1.06% of 43,487  1.10% of 55,743  1.07% of 57,376
+farthest cell from a group (um)          295              437              831              736
+its wire at the slow corner              612 ohm,         905 ohm,         1,723 ohm,       1,526 ohm,
+                                         51.1 fF          75.6 fF          143.9 fF         127.5 fF
+farthest register from a spare flop      374 and 597      685 and 704      244 and 1,286    276 and 1,057
 of its clock, sclk or aclk and cclk
 (um)
-=======================================  ================  ================
+=======================================  ===============  ===============  ===============  ===============
 
 Every group holds every kind of gate, so the farthest cell from a group is
-the longest wire a spare gate needs. At the slow corner a partition wire of
-338 um has 701 ohm and 58.6 fF, and 16 ps of delay of its own; driven by an
-``sg13g2_inv_1`` it adds about 0.21 ns to the gate, or 0.14 ns on an
-``sg13g2_buf_2``. The top's farthest cell is a port buffer in the link
-ports' column west of the partitions, 762 um from the nearest group (1,578
-ohm and 132 fF, 79 ps of its own and about 0.5 ns on an inverter). The
-figures are the spare stage's own report at global placement, of the build
-judged in run r14.
+the longest wire a spare gate needs. The partition's longest such wire adds
+12 ps of its own at the slow corner (26 ps in ``sector_row``), and the
+gate that drives it adds more. For scale, a partition wire of 338 um added
+about 0.21 ns to an ``sg13g2_inv_1`` and 0.14 ns to an ``sg13g2_buf_2``
+(run r14). The tops' farthest cells are repeaters placed by timing repair:
+in the column top at the north end of the spine (94 ps of wire of its own),
+and in the row top at the band's west end beside sector 0's pins (74 ps).
 
 Floorplan
 =========
 
-The partitions stand in a column along the west edge, sector 0 at the north,
-with channels of 37.8 um (10 rows) between them. Each partition follows its
+In the column floorplan (release 1.4) the partitions stand in a column
+along the west edge, sector 0 at the north, with channels of 37.8 um
+(10 rows) between them. Each partition follows its
 data flow from west to east. The crystal table sits at the west end on the
 north edge, beside the link pins. The two FIFO SRAMs sit in the middle, one
 on the north edge and one on the south edge, mirrored so that both pin edges
@@ -725,11 +741,12 @@ face the band between them, where the FIFO's registers are placed. The
 window unit fills the east end next to the east pins. Every SRAM's halo is a
 placement blockage.
 
-A partition's core is sized from the frozen RTL's cells and the SRAMs at 52%
-starting utilization and a width 3.4 times its height, which makes four of
-them with their channels as tall as the top needs for its banks. The outline
-stays when a repair after the freeze changes the cells: release 1.4's
-repaired RTL synthesizes to 490,539 um2 and fills the same core to 52.4%.
+A partition's core is sized from the cells of the RTL as it was frozen
+(commit d21e22c) and the SRAMs, at 52% starting utilization and a width 3.4
+times its height, which makes four of them with their channels as tall as
+the top needs for its banks. The outline stays fixed while the RTL changes
+after the freeze. The RTL of this checkout synthesizes to 488,749 um2 of
+cells, which fill the same core to 52.3% (run r22).
 
 =====================  ===============  ==================================
 Quantity               Value            From
@@ -742,21 +759,21 @@ die                    2339.04 x        core plus the grid's margin
                        699.30 um
 =====================  ===============  ==================================
 
-The top's core is 3985.44 x 2910.60 um (die 4005.60 x 2933.28 um, a ratio
-of 1.37). Its height is four partitions and three channels. West of the
-partitions a column of rows 57.6 um wide holds the link ports' buffers,
-each beside its port and its partition's pin, and one VDD and one VSS
-strap. East of the column run a 10 um gap and the spine, 360 um wide, which
-holds only boundary registers and repeaters: the due broadcast, the
-results, the partner check, ``core_time`` and the register buses. The east
-region, 1218.72 um wide, is
-sized for the top's own cells and the four histogram banks at 52%. The banks
-stand as two pairs at the north-east and south-east corners with their bank
-logic between them, the triple path lies in the middle level with the
-boundary between sectors 1 and 2, and the triple and drain pins sit at the
-middle of the east edge. Control lies below the north-east pair, with the
-AXI pins on the north edge above the spine, ``cclk`` and ``rst_n`` on the
-north edge and the scan pins on the south edge.
+The top's core is 3985.44 x 2910.60 um (die 4005.60 x 2933.28 um, a ratio of
+1.37). Its height is four partitions and three channels. West of the
+partitions a column of rows 57.6 um wide holds the link ports' buffers, each
+beside its port and its partition's pin, and one VDD and one VSS strap. East
+of the partitions run a 10 um gap and the spine, 360 um wide, which holds
+only boundary registers and repeaters: the due broadcast, the results, the
+partner check, ``core_time`` and the register buses. The east region,
+1218.72 um wide, is sized for the top's own cells and the four histogram
+banks at 52%. The banks stand as two pairs at the north-east and south-east
+corners with their bank logic between them, the triple path lies in the
+middle level with the boundary between sectors 1 and 2, and the triple and
+drain pins sit at the middle of the east edge. Control lies below the
+north-east pair, with the AXI pins on the north edge above the spine,
+``cclk`` and ``rst_n`` on the north edge and the scan pins on the south
+edge.
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails and TopMetal1
 straps, 2.2 um wide, VDD and VSS each at a 75.6 um pitch. Every rail has a
@@ -770,26 +787,25 @@ straps, those over the partitions included, are its supply pins, so the
 chip feeds the partitions from above. The static IR-drop limit of 2% per
 rail is shared as 1% in the partition and 1% in the top.
 
-Row floorplan (release 2.0)
-===========================
+Row floorplan
+=============
 
-Release 2.0 is release 1.3.1's function laid out for a chip whose link
-receivers lie south of the block. The partitions stand in a row along the
-south edge, sector 0 at the west, and the top's own logic lies north of
-them. Clocks, modes, port names, constraints, scan and every target stay
-those of release 1.3.1. Its levels are ``sector_row`` (module ``sector``,
-hardened again and placed four times) and ``coincidence_processor_row``,
-which is synthesized from release 1.3.1's sources. Release 1.3.1's own
-levels keep building from the same checkout to the same layout.
+The row floorplan (release 2.1) serves a chip whose link receivers lie
+south of the block. The partitions stand in a row along the south edge,
+sector 0 at the west, and the top's own logic lies north of them. Its
+levels are ``sector_row`` (module ``sector``, hardened for this floorplan
+and placed four times) and ``coincidence_processor_row``. Function, clocks,
+modes, port names, constraints, scan and every target other than the
+floorplan's are those of the column floorplan.
 
-Three of the block's floorplan requirements are those of release 1.3.1's
-chip and do not hold for this one: the links come in from the south, not
-the west, the partitions stand in a row, not a column, and the die's ratio
-is 1.41, not about 1.3. On the grid of 151.2 um steps the row can only be
-14 strap pitches a step (ratio 1.41) or 12 (about 1.07, with partitions
-too narrow for the SRAM stack and its corridor). The floorplan check holds
-each row level to the sides and regions below, and to every other target
-of release 1.3.1.
+Three of the block's floorplan requirements belong to the column
+floorplan's chip and do not hold for this one: the links come in from the
+south, not the west, the partitions stand in a row, not a column, and the
+die's ratio is 1.41, not about 1.3. On the grid of 151.2 um steps the row
+can only be 14 strap pitches a step (ratio 1.41) or 12 (about 1.07, with
+partitions too narrow for the SRAM stack and its corridor). The floorplan
+check holds each row level to the sides and regions below, and to every
+other target of the column floorplan.
 
 Pin sides
 ---------
@@ -860,9 +876,9 @@ tracks and sites. The step is therefore an even number of pitches, a
 multiple of 151.2 um (315 tracks). Seven such steps, 14 pitches or
 1,058.4 um, with a channel of 37.8 um leave a partition 1,020.6 um wide.
 
-The height comes from the built design. Release 1.3's synthesis gives
-484,067 um2 of cells and the SRAMs take 342,636 um2, so the core at 52%
-starting utilization is 1.59 mm2, as in release 1.3.
+The height comes from the same cells as the column partition's core
+(484,067 um2 at the RTL freeze) and the SRAMs' 342,636 um2, so the core at
+52% starting utilization is 1.59 mm2, as in the column floorplan.
 
 =====================  ===============  ====================================
 Quantity               Value            From
@@ -872,10 +888,11 @@ core width             1005.12 um       2,094 sites; west margin 7.68 um on
                                         the track grid, east margin 7.80 um
 core height            1580.04 um       (484,067 + 342,636) / 0.52 /
                                         1005.12, rounded to 418 rows
-die                    1020.60 x        core plus the grid's margins
-                       1595.16 um       (1.628 mm2 against 1.636 mm2)
-utilization            52.1%            cells and SRAMs over the core; the
-                                        repaired RTL's cells fill it to 52.5%
+die                    1020.60 x        core plus the grid's margins,
+                       1595.16 um       1.628 mm2
+utilization            52.1%            the frozen RTL's cells and the SRAMs
+                                        over the core; this checkout's
+                                        cells fill it to 52.3% (run r22)
 =====================  ===============  ====================================
 
 Top
@@ -887,12 +904,11 @@ horizontal band and the north region.
 The link row is 37.8 um (10 rows) of cells for the link ports' buffers, each
 between its port and its partition's pin. It holds no spare cells. A fix on
 a link port's way is a change of its buffer, which the partition's spares
-can't serve from 1.5 mm away, and fixes of the front end use the
-partition's own spares. The ports stand level with their
-pins. The partitions stand at steps of 1,058.4 um from the core's west edge
-(10.08 um from the die's, 21 tracks), so every copy's pins lie on the top's
-tracks. The channels hold no rows: nothing is placed between the copies and
-no wire needs to cross them.
+can't serve from 1.5 mm away, and fixes of the front end use the partition's
+own spares. The ports stand level with their pins. The partitions stand at
+steps of 1,058.4 um from the core's west edge (10.08 um from the die's, 21
+tracks), so every copy's pins lie on the top's tracks. The channels hold no
+rows: nothing is placed between the copies and no wire needs to cross them.
 
 The band carries what runs along the row: each sector's due single to the
 three others and to the triple path (4 x 65 wires at any cut), the results
@@ -904,7 +920,7 @@ data and status), ``core_time`` (20) and the scan and test wires of two
 sectors from the west edge (22), some 1,144 wires. Metal3 and Metal5 give
 4.76 tracks per um together, so at half the tracks the band is 483.84 um
 (128 rows) tall. It holds only the boundary registers and repeaters, in a
-fence, as the base's spine does.
+fence, as the column top's spine does.
 
 The north region holds the top's cells and the histogram banks at 52%:
 (788,351 + 1,055,785) um2 / 0.52 = 3.55 mm2, over the core's width of
@@ -912,13 +928,13 @@ The north region holds the top's cells and the histogram banks at 52%:
 the north edge, flush with the east edge, with their pins facing south and
 their bank logic under each bank. The row is 3,197.92 um long (20 um between
 banks for their halos), so 978 um remain at the north-west for control, with
-the AXI pins above it. A 2x2 block of banks at the north-east corner, with
-its bank logic in a 90.72 um band between the two rows and the triple and
-drain pins at that band, overflowed the band at the first global route
-(run r16): four banks' pins and the triple and drain wires met in 90 um.
-The triple and drain pins sit on the east edge below the banks, and their
-output registers beside them. The output budget of 4.5 ns leaves 10 - 0.3
-- 4.5 = 5.2 ns for the clock's insertion at those registers, their
+the AXI pins above it. A 2x2 block of banks at the north-east corner does
+not fit: its bank logic would stand in a 90.72 um band between the two rows
+of banks, with the triple and drain pins at that band, and four banks' pins
+and the triple and drain wires overflow those 90 um at global route (run
+r16). The triple and drain pins sit on the east edge below the banks, and
+their output registers beside them. The output budget of 4.5 ns leaves
+10 - 0.3 - 4.5 = 5.2 ns for the clock's insertion at those registers, their
 clock-to-output and the wire to the pin, so their insertion must stay under
 about 3.6 ns (against 5.1 ns for the domain). The triple path and release
 store lie in the middle, above the boundary between sectors 1 and 2.
@@ -931,7 +947,8 @@ core width             4196.16 um       four partitions and three channels,
 core height            2963.52 um       37.8 + 1595.16 + 483.84 + 846.72
 die                    4216.32 x        core plus margins of 10.08 and
                        2986.20 um       11.34 um
-die area, ratio        12.59 mm2, 1.41  against 11.75 mm2 and 1.37
+die area, ratio        12.59 mm2, 1.41  die; the column top is 11.75 mm2
+                                        and 1.37
 north region           51.9%            top cells and banks over 3.553 mm2
 band, link row         routing          sized by tracks
 partition row          52.1%            each copy's own core
@@ -943,57 +960,26 @@ whole top              67.2%            top cells, banks and partitions
 Clocks and grid
 ---------------
 
-``cclk`` and ``rst_n`` enter on the north edge at the west end of the
-banks, about 1.0 mm from the west edge, where their wires come down clear
-of the banks and next to control and the aclk gate. The tree reaches the
-triple path, the banks along the north edge, and the partitions' ``cclk``
-pins on their north edges across the band. The farthest pin, sector 3's,
-lies about 2.7 mm east and 1.3 mm south of the entry, 4.0 mm in all against
-about 2.9 mm in release 1.3, so we expect an insertion delay of about 3.1 to
-3.4 ns against 5.1 ns, and skew under 0.3 ns against 0.7 ns. Both tops'
-trees are built to a skew of 0.3 ns: at 0.15 ns the builder answered a rise
-of 0.2 ns in a partition's own insertion with 1,813 buffers and 2,277
-hold delays at the row top (run r20). Each
-``sclkN`` enters on the south edge under its partition and drives only
-that partition's ``sclk`` pin, through one buffer in the link row, so its
-insertion stays near release 1.3's 1.0 ns.
+``cclk`` and ``rst_n`` enter on the north edge at the west end of the banks,
+about 1.0 mm from the west edge, where their wires come down clear of the
+banks and next to control and the aclk gate. The tree reaches the triple
+path, the banks along the north edge, and the partitions' ``cclk`` pins on
+their north edges across the band. The farthest pin, sector 3's, lies about
+2.7 mm east and 1.3 mm south of the entry, 4.0 mm in all (about 2.9 mm in
+the column top), which gives an estimated insertion delay of 3.1 to 3.4 ns
+against the limit of 5.1 ns. Both tops' trees are built to a skew of 0.3 ns,
+because with a target of 0.15 ns the builder answered a rise of 0.2 ns in a
+partition's own insertion with 1,813 buffers and 2,277 hold delays at the
+row top (run r20). Each ``sclkN`` enters on the south edge under its
+partition and drives only that partition's ``sclk`` pin, through one buffer
+in the link row, so its insertion stays near 1.0 ns, as in the column
+floorplan.
 
-The grid is that of release 1.3: Metal1 rails, TopMetal1 straps of 2.2 um,
-VDD and VSS each at a 75.6 um pitch, and Metal5 straps over the SRAMs. The
-partition's TopMetal1 straps are its supply pins. Since the step is a
+The grid is the column floorplan's: Metal1 rails, TopMetal1 straps of
+2.2 um, VDD and VSS each at a 75.6 um pitch, and Metal5 straps over the
+SRAMs. The partition's TopMetal1 straps are its supply pins. Since the step is a
 multiple of the pitch, the top's straps fall over all four copies at once
 and are drawn across them, and every strap of the top is a supply pin, so
 the chip feeds the partitions from above. The link row's rails are crossed
 by the straps of both nets. The IR-drop limit of 2% per rail is shared as 1%
 in the partition and 1% in the top.
-
-Spare cells
------------
-
-Both row levels keep release 1.3's spare mix, groups and ties (*Spare
-cells* above); only their places follow the new floorplans. The link row
-holds none. The figures are the spare stage's report at global placement
-and the cell counts at the end of the flow, of the build judged in run
-r17:
-
-=======================================  ================  ================
-Figure                                   sector_row        Top (row)
-=======================================  ================  ================
-groups on sclk or aclk, and on cclk      8 and 22          6 and 34
-spare gates and flops                    450 and 11        600 and 14
-tie cells                                131               174
-share of the level's cells               1.05% of 43,748   1.07% of 57,242
-farthest cell from a group (um)          405               711
-its wire at the slow corner              839 ohm, 70.0 fF  1,474 ohm,
-                                                           123.1 fF
-farthest register from a spare flop      809 and 612       215 and 984
-of its clock, sclk or aclk and cclk
-(um)
-=======================================  ================  ================
-
-The partition is narrower and taller than release 1.3's, so its farthest
-cell lies 405 um from a group against 338, and an ``sg13g2_inv_1`` driving
-that wire adds about 0.24 ns. The top's farthest cell is the tie cell of
-sector 0's ``sector_id`` at the band's west end, 711 um from the nearest
-group, which no fix changes; the link row's buffers are served by the
-partitions' spares, as *Top* says.

@@ -3,7 +3,7 @@ r16: release 2.0, first placement of the row levels
 =====================================================
 
 The first placement of release 2.0's levels on the row floorplan of the
-specification (*Row floorplan (release 2.0)*): ``sector_row``, the
+specification (*Row floorplan*): ``sector_row``, the
 partition hardened again for a row along the south edge, and
 ``coincidence_processor_row``, the top synthesized from release 1.3.1's
 sources. Built at commit 829cb9b with ``make THREADS=8 PRODUCT=row

@@ -3,7 +3,7 @@ r17: release 2.0, the row floorplan
 =========================================
 
 Release 2.0 is release 1.3.1's function on the row floorplan of the
-specification (*Row floorplan (release 2.0)*): the partition hardened again
+specification (*Row floorplan*): the partition hardened again
 as ``sector_row`` and the top ``coincidence_processor_row``, synthesized
 from release 1.3.1's sources. It was judged in the same run as release
 1.3.1's three levels: a fresh clone of commit 3d8ece0 with an empty

@@ -46,7 +46,7 @@ PIN_SIDES = {
     ],
 }
 
-# Row floorplan of release 2.0, which a level's settings mark with row_step
+# Row floorplan, which a level's settings mark with row_step
 ROW_PIN_SIDES = {
     "sector": [
         ("sclk", "south"),
