@@ -31,12 +31,19 @@ set fast_rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capa
 # session cannot see. On the row top that mean came 0.084 ns earlier at the
 # fast corner than the one here (r22), and drain_ready read +0.010 ns of
 # hold flat. Where the settings give port_hold_allowance, the listed cclk
-# inputs are repaired with their minimum delay lowered by it.
+# inputs are repaired with their minimum delay lowered by it. Their
+# buffers are kept as they are, since a resized buffer moved its input 8.7
+# um beyond the reach of the port's diode.
 if {[info exists port_hold_allowance]} {
   lassign $port_hold_allowance allowance ports
   set_input_delay -min [expr {-$allowance}] {*}[at_mean_arrival cclk] -add_delay [get_ports $ports]
+  set port_cells [get_cells -of_objects [get_nets $ports]]
+  set_dont_touch $port_cells
 }
 repair_routed_hold $routed_setup_margin $routed_hold_margin $fast_rules $route_options
+if {[info exists port_cells]} {
+  unset_dont_touch $port_cells
+}
 
 # Diodes that the repairs above left away from their gates are taken out
 # where the settings ask for it, and their nets routed again.
