@@ -1,4 +1,4 @@
-// Drain and preset under a steady one-bank load, and arrival phase on a fast link, at the top's ports
+// Drain and preset under a one-bank load, drops during a drain, and arrival phase on a fast link, at the top's ports
 module load_phase_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -234,9 +234,39 @@ module load_phase_tb;
   bit load_started;
   longint load_w0_edge [4];
   longint load_singles [4];
+  int load_sent [4];
   int load_tick [4];
   int load_start_cycle;
   int load_delay;
+
+  // Left-out singles and crystals are drawn from a hash of the seed, the link
+  // and the single's number, so a run does not depend on the order in which
+  // the links' processes call for words.
+  localparam int MAX_CRYSTALS = 24;
+  int leave_out;
+  int unsigned load_seed;
+  int crystal_count;
+
+  function automatic int unsigned draw(int unsigned stream, int unsigned number);
+    int unsigned value;
+    value = load_seed * 32'h9E37_79B1 ^ stream * 32'h85EB_CA77 ^ number * 32'hC2B2_AE3D;
+    value ^= value >> 15;
+    value *= 32'h2C1B_3C6D;
+    value ^= value >> 12;
+    value *= 32'h297A_2D39;
+    value ^= value >> 15;
+    return value;
+  endfunction
+
+  // Only 511 keV singles are left out. A missing prompt could make a later
+  // prompt the triple's latest single and give two triples one release cycle.
+  function automatic bit left_out(int k, longint single);
+    return k % 2 == 0 && draw(32'(k), 32'(single)) % 100 < 32'(leave_out);
+  endfunction
+
+  function automatic int load_crystal(int k, longint single);
+    return int'(draw(32'(4 + k), 32'(single)) % 32'(crystal_count));
+  endfunction
 
   function automatic logic [16:0] load_word(int k, longint n);
     longint step;
@@ -254,11 +284,17 @@ module load_phase_tb;
         return '0;
       end
       load_singles[k] = single + 1;
+      if (!left_out(k, single)) begin
+        load_sent[k]++;
+      end
     end else if (single >= load_singles[k]) begin
       return '0;
     end
+    if (left_out(k, single)) begin
+      return '0;
+    end
     tick = load_tick[k] + 4 * int'(single);
-    return {1'b1, link_word(index, 0, tick, 0, (k % 2 == 0) ? RAW_511 : RAW_PROMPT)};
+    return {1'b1, link_word(index, load_crystal(k, single), tick, 0, (k % 2 == 0) ? RAW_511 : RAW_PROMPT)};
   endfunction
 
   function automatic logic [16:0] next_word(int k, longint n);
@@ -465,6 +501,41 @@ module load_phase_tb;
 
   // set-up
   int crystal_position [4][3] = '{'{50, 50, 50}, '{0, 100, 0}, '{-50, -50, -50}, '{0, -100, 0}};
+  int crystal_place [4][MAX_CRYSTALS][3];
+
+  // Crystal 0 at the sector's position, or crystals within 30 mm of it on
+  // each axis. These go three to each octant around the nearest voxel corner,
+  // so the emission points, which lie on the partners' crystals, spread
+  // evenly over eight voxels per sector.
+  localparam int PLACE_RANGE = 30;
+
+  task automatic place_crystals(input int count);
+    int centre;
+    int corner;
+    int low;
+    int high;
+    crystal_count = count;
+    for (int k = 0; k < 4; k++) begin
+      for (int crystal = 0; crystal < count; crystal++) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          centre = crystal_position[k][axis];
+          crystal_place[k][crystal][axis] = centre;
+          if (count == 1) begin
+            continue;
+          end
+          corner = GRID_LOW + (((centre - GRID_LOW + (1 << (SHIFT_VOXEL - 1))) >> SHIFT_VOXEL) << SHIFT_VOXEL);
+          if (crystal[axis]) begin
+            low = corner;
+            high = centre + PLACE_RANGE;
+          end else begin
+            low = centre - PLACE_RANGE;
+            high = corner - 1;
+          end
+          crystal_place[k][crystal][axis] = low + int'(draw(32'(8 + k), 32'(3 * crystal + axis)) % 32'(high - low + 1));
+        end
+      end
+    end
+  endtask
 
   task automatic reset_block();
     rst_n = 1'b0;
@@ -504,15 +575,17 @@ module load_phase_tb;
       end
     end while ((status[3:0] & sectors) != sectors);
 
-    // one crystal per sector: no time offset, gain 1.0
+    // crystals with no time offset and a gain of 1.0
     for (int k = 0; k < 4; k++) begin
       if (sectors[k]) begin
-        crystal = {12'd0, 12'd1024, 10'(crystal_position[k][0]), 10'(crystal_position[k][1]),
-                   10'(crystal_position[k][2]), 10'd0};
-        write_register(sector_register(k, CRYSTAL_DATA_LO), crystal[31:0]);
-        write_register(sector_register(k, CRYSTAL_DATA_HI), crystal[63:32]);
-        write_register(sector_register(k, CRYSTAL_ADDR), 32'd0);
-        write_register(sector_register(k, CRYSTAL_COMMAND), 32'd1);
+        for (int index = 0; index < crystal_count; index++) begin
+          crystal = {12'd0, 12'd1024, 10'(crystal_place[k][index][0]), 10'(crystal_place[k][index][1]),
+                     10'(crystal_place[k][index][2]), 10'd0};
+          write_register(sector_register(k, CRYSTAL_DATA_LO), crystal[31:0]);
+          write_register(sector_register(k, CRYSTAL_DATA_HI), crystal[63:32]);
+          write_register(sector_register(k, CRYSTAL_ADDR), 32'(index));
+          write_register(sector_register(k, CRYSTAL_COMMAND), 32'd1);
+        end
       end
     end
     write_register(CONTROL, 32'd1);
@@ -538,6 +611,7 @@ module load_phase_tb;
   int triple_gap_other;
   int triple_gap_first;
   int triple_words [int];
+  int triple_cycles [$];
   bit counting_gaps;
 
   function automatic int voxel_axis(logic [9:0] point);
@@ -562,6 +636,7 @@ module load_phase_tb;
       end
       if (triple_data[12]) begin
         triples_in_range++;
+        triple_cycles.push_back(cycle);
         axis[0] = voxel_axis(triple_data[47:38]);
         axis[1] = voxel_axis(triple_data[37:28]);
         axis[2] = voxel_axis(triple_data[27:18]);
@@ -623,6 +698,7 @@ module load_phase_tb;
         end
       end
       load_singles[k] = 0;
+      load_sent[k] = 0;
     end
     arrival = core_time_of(cycle_at(edge_time(0, load_w0_edge[0] + 3)));
     for (int k = 0; k < 4; k++) begin
@@ -829,6 +905,107 @@ module load_phase_tb;
              exact ? "each in one drain or dropped" : "not accounted for");
   endtask
 
+  // drops during a drain
+  // The emission points lie on the partners' crystals, so with 24 crystals a
+  // sector the requests spread over 16 words of bank 0 instead of merging
+  // into two. An increment request reaches the bank 19 cycles before its
+  // triple is sent, or up to two cycles more when a later prompt is chosen.
+  localparam int REQUEST_LEAD = 19;
+  bit expect_drops;
+
+  function automatic int requests_between(int first, int last);
+    int requests;
+    requests = 0;
+    foreach (triple_cycles[index]) begin
+      if (triple_cycles[index] - REQUEST_LEAD > first && triple_cycles[index] - REQUEST_LEAD <= last) begin
+        requests++;
+      end
+    end
+    return requests;
+  endfunction
+
+  task automatic test_drops();
+    int taken;
+    int last_word;
+    int idle;
+    int after_stop;
+    int drain_end;
+    int second_taken;
+    int second_last;
+    int second_idle;
+    int requests;
+    int slots;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    bit met;
+    bit exact;
+    string outcome;
+    string share;
+    place_crystals(MAX_CRYSTALS);
+    reset_block();
+    configure(4'b1111);
+    clear_histogram();
+    $display("drops: %0d%% of the 511 keV singles left out, seed %0d, %0d crystals a sector", leave_out, load_seed,
+             crystal_count);
+    start_load();
+    wait (cycle >= load_start_cycle + LOAD_LEAD);
+
+    read_register(COUNT_HIST_DROP, drops_before);
+    run_drain(1, 32'd3, DRAIN_BOUND, taken, last_word, idle);
+    met = last_word >= 0 && idle >= 0 && idle <= DRAIN_BOUND;
+    $display("drain under load: %0d words, last word %0d cycles and STATUS[4] clear %0d cycles after DRAIN",
+             drain_received[1], last_word, idle);
+    if (met) begin
+      read_register(COUNT_HIST_DROP, drops_after);
+      drain_end = drain_last_cycle[1];
+      outcome = $sformatf("last word %0d cycles and STATUS[4] clear %0d cycles after DRAIN", last_word, idle);
+      repeat (LOAD_AFTER_DRAIN) @(posedge cclk);
+    end else begin
+      fail($sformatf("the drain under load did not end within %0d cycles: %0d of %0d words", DRAIN_BOUND,
+                     drain_received[1], WORDS));
+    end
+    stop_load();
+    $display("load: %0d, %0d, %0d, %0d singles sent on links 0 to 3", load_sent[0], load_sent[1], load_sent[2],
+             load_sent[3]);
+    if (!met) begin
+      outcome = $sformatf("%0d words in %0d cycles", drain_received[1], DRAIN_BOUND);
+      finish_drain(1, taken, after_stop);
+      read_register(COUNT_HIST_DROP, drops_after);
+      drain_end = (after_stop >= 0) ? drain_last_cycle[1] : cycle;
+    end
+    repeat (SETTLE_CYCLES) @(posedge cclk);
+
+    run_drain(2, 32'd3, DRAIN_BOUND, second_taken, second_last, second_idle);
+    if (second_idle < 0) begin
+      fail("the second drain did not end");
+    end
+    read_counters();
+    check_accounts(2, -1, "drops", exact);
+
+    // bank 0 takes every increment, and has a read slot every second cycle
+    requests = requests_between(taken, drain_end);
+    slots = (drain_end - taken) / 2;
+    share = $sformatf("%0d requests in %0d read slots of bank 0 (%0d%%)", requests, slots,
+                      slots > 0 ? (100 * requests + slots / 2) / slots : 0);
+    $display("drops: COUNT_HIST_DROP %0d before the drain, %0d at its end, %0d after the load; %s during the drain",
+             drops_before, drops_after, count[4], share);
+    if (drops_before != 0) begin
+      fail($sformatf("%0d increments dropped before the drain", drops_before));
+    end
+    if (count[4] != drops_after) begin
+      fail($sformatf("%0d increments dropped after the drain ended", count[4] - drops_after));
+    end
+    if (expect_drops && drops_after == drops_before) begin
+      fail($sformatf("no increment dropped during the drain with %0d%% of the 511 keV singles left out", leave_out));
+    end
+    $display("SUMMARY %s", $sformatf({"drops, %0d%% of 511 keV singles left out (seed %0d): %s (bound %0d); ",
+                                      "COUNT_HIST_DROP %0d before, %0d during, %0d after the drain; %s; ",
+                                      "%0d increments %s"},
+                                     leave_out, load_seed, outcome, DRAIN_BOUND, drops_before,
+                                     drops_after - drops_before, count[4] - drops_after, share, triples_in_range,
+                                     exact ? "each in one drain or dropped" : "not accounted for"));
+  endtask
+
   // preset, with a read of STATUS issued as soon as the write is taken
   int preset_taken;
   int preset_answer;
@@ -991,17 +1168,26 @@ module load_phase_tb;
 
   // Singles back to back whose w3 edges fall the given ps after a cclk edge,
   // each with its tick at offset from its arrival cycle.
-  task automatic send_singles(input string name, input int offset, input int outcome, input int phases [$]);
+  // Phases from half a period on are shown as the ps before the next cclk
+  // edge. A case that may go two ways names the second outcome in either.
+  int arrival_moved [3];
+
+  task automatic send_singles(input string name, input int offset, input int outcome, input int phases [$],
+                              input int either = -1);
     int counts_before [3];
     int counts_after [3];
     int moved [3];
     longint first;
     longint n;
     int arrival;
+    int allowed;
+    bit before_edge;
     string phase_list;
     string arrival_list;
+    string expected;
     bit wrong;
     read_single_counts(counts_before);
+    before_edge = phases[0] >= CCLK_PERIOD / 2;
 
     first = edge_count[0] + 40;
     do begin
@@ -1022,34 +1208,54 @@ module load_phase_tb;
       n = first + 4 * single;
       arrival = core_time_of(cycle_at(edge_time(0, n)));
       schedule_single(0, n, 0, arrival + offset, 0, RAW_PROMPT);
-      phase_list = {phase_list, $sformatf(" %0d", phases[single])};
+      phase_list = {phase_list, $sformatf(" %0d", before_edge ? CCLK_PERIOD - phases[single] : phases[single])};
       arrival_list = {arrival_list, $sformatf(" %0d", arrival)};
     end
     wait (edge_count[0] >= first + 4 * (phases.size() - 1));
     repeat (60) @(posedge cclk);
     read_single_counts(counts_after);
 
-    wrong = 1'b0;
+    allowed = 0;
     for (int index = 0; index < 3; index++) begin
       moved[index] = counts_after[index] - counts_before[index];
-      wrong |= moved[index] != ((index == outcome) ? phases.size() : 0);
+      arrival_moved[index] = moved[index];
+      if (index == outcome || index == either) begin
+        allowed += moved[index];
+      end
+    end
+    wrong = allowed != phases.size() || moved[ACCEPTED] + moved[LATE] + moved[EARLY] != phases.size();
+    expected = outcome_names[outcome];
+    if (either >= 0) begin
+      expected = {expected, " or ", outcome_names[either]};
     end
     arrival_cases++;
-    $display("arrival %0d ps, %s, w3 edges%s ps after a cclk edge, core_time%s: %0d accepted, %0d late, %0d early, %s",
-             sclk_period[0], name, phase_list, arrival_list, moved[ACCEPTED], moved[LATE], moved[EARLY],
-             wrong ? $sformatf("expected %0d %s: FAIL", phases.size(), outcome_names[outcome]) : "as expected");
+    $display("arrival %0d ps, %s, w3 edges%s ps %s a cclk edge, core_time%s: %0d accepted, %0d late, %0d early, %s",
+             sclk_period[0], name, phase_list, before_edge ? "before" : "after", arrival_list, moved[ACCEPTED],
+             moved[LATE], moved[EARLY], wrong ? $sformatf("expected %0d %s: FAIL", phases.size(), expected)
+             : "as expected");
     if (wrong) begin
       arrival_failures++;
-      arrival_wrong = {arrival_wrong, $sformatf("; %s at%s ps: %0d accepted, %0d late, %0d early", name, phase_list,
-                                                moved[ACCEPTED], moved[LATE], moved[EARLY])};
+      arrival_wrong = {arrival_wrong, $sformatf("; %s at%s ps%s: %0d accepted, %0d late, %0d early", name, phase_list,
+                                                before_edge ? " before" : "", moved[ACCEPTED], moved[LATE],
+                                                moved[EARLY])};
       fail($sformatf("arrival %s at %0d ps: accepted %0d, late %0d, early %0d", name, sclk_period[0],
                      moved[ACCEPTED], moved[LATE], moved[EARLY]));
     end
   endtask
 
+  function automatic string lateness_name(int offset);
+    return (offset < 0) ? $sformatf("%0d late", -offset) : $sformatf("%0d early", offset);
+  endfunction
+
   task automatic test_arrival();
     int train [$];
     int offsets [2] = '{-41, 16};
+    int train_before [$];
+    int bounds [4] = '{-41, -39, 16, 18};
+    int bound_outcomes [4] = '{LATE, ACCEPTED, ACCEPTED, EARLY};
+    int measured_exact;
+    int measured_more;
+    string before_note;
     reset_block();
     configure(4'b0001);
     arrival_cases = 0;
@@ -1076,8 +1282,35 @@ module load_phase_tb;
         end
       end
     end
-    $display("SUMMARY arrival on link 0 at %0d ps: %0d of %0d cases as the rules say%s", sclk_period[0],
-             arrival_cases - arrival_failures, arrival_cases, arrival_wrong);
+
+    // Just before a cclk edge on the link at 10.001 ns, 17 to 1 ps before it
+    // in a train and 4, 3 and 2 ps alone. Singles 39 and 41 late, and 16 and
+    // 18 early, hold the measured lateness to the true one or one more.
+    // Those 40 late and 17 early show which of the two it is.
+    before_note = "";
+    if (sclk_period[0] == 10_001) begin
+      train_before = '{9_983, 9_987, 9_991, 9_995, 9_999};
+      foreach (bounds[index]) begin
+        send_singles($sformatf("%s, train", lateness_name(bounds[index])), bounds[index], bound_outcomes[index],
+                     train_before);
+      end
+      foreach (bounds[index]) begin
+        for (int phase = 9_996; phase <= 9_998; phase++) begin
+          send_singles($sformatf("%s, alone", lateness_name(bounds[index])), bounds[index], bound_outcomes[index],
+                       '{phase});
+        end
+      end
+      send_singles("40 late, train", -40, ACCEPTED, train_before, LATE);
+      measured_exact = arrival_moved[ACCEPTED];
+      measured_more = arrival_moved[LATE];
+      send_singles("17 early, train", 17, EARLY, train_before, ACCEPTED);
+      measured_exact += arrival_moved[EARLY];
+      measured_more += arrival_moved[ACCEPTED];
+      before_note = $sformatf({"; before a cclk edge, 40 late and 17 early measured exactly %0d times, ",
+                               "one more %0d times"}, measured_exact, measured_more);
+    end
+    $display("SUMMARY arrival on link 0 at %0d ps: %0d of %0d cases as the rules say%s%s", sclk_period[0],
+             arrival_cases - arrival_failures, arrival_cases, arrival_wrong, before_note);
   endtask
 
   // run
@@ -1098,6 +1331,14 @@ module load_phase_tb;
     if (!$value$plusargs("load_delay=%d", load_delay)) begin
       load_delay = 0;
     end
+    if (!$value$plusargs("leave_out=%d", leave_out)) begin
+      leave_out = 0;
+    end
+    if (!$value$plusargs("load_seed=%d", load_seed)) begin
+      load_seed = 1;
+    end
+    expect_drops = $test$plusargs("expect_drops");
+    place_crystals(1);
 
     // sclk0 and sclk2 at 9.999 ns, sclk1 at 10.000 and sclk3 at 10.001, unless
     // an arrival run sets link 0's period
@@ -1115,6 +1356,7 @@ module load_phase_tb;
 
     case (test_name)
       "drain": test_drain();
+      "drops": test_drops();
       "preset": test_preset();
       "arrival": test_arrival();
       default: fail({"no test ", test_name});
@@ -1130,7 +1372,7 @@ module load_phase_tb;
 
   // watchdog
   initial begin
-    #(longint'(400_000) * CCLK_PERIOD);
+    #(longint'(600_000) * CCLK_PERIOD);
     $display("LOAD PHASE FAIL %s: the run did not end", test_name);
     $fatal(1, "LOAD PHASE FAIL");
   end
