@@ -542,8 +542,9 @@ $(PATCHED_SOURCES)/applied: $(PATCHED_BUILD)/src.inputs
 .PHONY: eco-sources
 eco-sources: $(PATCHED_SOURCES)/applied
 
-# Drains and presets under a steady load on one bank, and singles whose last
-# word lands just after a cclk edge, on rtl/ and on the tops' sources
+# Drains and presets under a steady load on one bank, drops during a drain,
+# and singles whose last word lands just before or after a cclk edge, on
+# rtl/ and on the tops' sources
 .PHONY: check-repairs
 check-repairs: $(PATCHED_SOURCES)/applied
 	scripts/run_repair_checks --rtl rtl --rtl $(PATCHED_SOURCES)/rtl --build $(BUILD)/checks/repairs

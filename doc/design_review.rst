@@ -564,7 +564,7 @@ with legal input after release. Releases 1.4 and 2.1 carry the fixes.
      - A waiting preset or drain read takes the read slot after each
        increment issued while it waits (specification, *Read slots*).
      - ``make check-repairs``, drain and preset under that load at both
-       bank phases
+       bank phases, and drops during a drain under lighter loads
    * - D2
      - On a link at 9.999 ns, a single whose w3 edge fell within 4 ps after
        a cclk edge was measured one cycle less late than it was: 41 late
@@ -576,4 +576,5 @@ with legal input after release. Releases 1.4 and 2.1 carry the fixes.
        an arrival count in Gray code and a tag that each single carries
        through the FIFO (specification, *Acceptance*).
      - ``make check-repairs``, singles at 9.999, 10.000 and 10.001 ns at
-       the top and the partition
+       the top and the partition, and just before a cclk edge at 10.001 ns
+       at the top
