@@ -31,18 +31,23 @@ set fast_rules [scaled_extraction_rules $::env(EXTRACTION_RULES) [dict get $capa
 # session cannot see. On the row top that mean came 0.084 ns earlier at the
 # fast corner than the one here (r22), and drain_ready read +0.010 ns of
 # hold flat. Where the settings give port_hold_allowance, the listed cclk
-# inputs are repaired with their minimum delay lowered by it. Their
-# buffers are kept as they are, since a resized buffer moved its input 8.7
-# um beyond the reach of the port's diode.
+# inputs are repaired with their minimum delay lowered by it.
 if {[info exists port_hold_allowance]} {
   lassign $port_hold_allowance allowance ports
   set_input_delay -min [expr {-$allowance}] {*}[at_mean_arrival cclk] -add_delay [get_ports $ports]
-  set port_cells [get_cells -of_objects [get_nets $ports]]
-  set_dont_touch $port_cells
+}
+
+# Where the settings give diode_reach, the ports' diodes are held in place
+# through the repair. Legalizing its hold buffers once moved
+# axi_araddr[9]'s diode 151 um from its port, to 28.7 um from its buffer's
+# input (r23).
+set held_diodes [expr {[info exists diode_reach] ? [port_diodes] : {}}]
+foreach diode $held_diodes {
+  $diode setPlacementStatus FIRM
 }
 repair_routed_hold $routed_setup_margin $routed_hold_margin $fast_rules $route_options
-if {[info exists port_cells]} {
-  unset_dont_touch $port_cells
+foreach diode $held_diodes {
+  $diode setPlacementStatus PLACED
 }
 
 # Diodes that the repairs above left away from their gates are taken out
