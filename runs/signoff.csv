@@ -46,19 +46,19 @@ coincidence_processor_end_bins,timed_endpoints,51486
 coincidence_processor_end_bins,wire_length_um,6.58521e+06
 coincidence_processor_row,bench_cycles,25724
 coincidence_processor_row,bench_singles_per_us,99.71
-coincidence_processor_row,cell_area_um2,1.06119e+06
+coincidence_processor_row,cell_area_um2,1.06124e+06
 coincidence_processor_row,core_area_um2,1.24354e+07
 coincidence_processor_row,die_area_um2,1.25908e+07
 coincidence_processor_row,excepted_endpoints,16
 coincidence_processor_row,exceptions,6
-coincidence_processor_row,hold_slack_ns,0.087491
+coincidence_processor_row,hold_slack_ns,0.094992
 coincidence_processor_row,max_delays_ns,8
 coincidence_processor_row,period_ns,10
 coincidence_processor_row,power_mw,125.805
 coincidence_processor_row,setup_slack_ns,1.40764
 coincidence_processor_row,synth_cells,43508
 coincidence_processor_row,timed_endpoints,51508
-coincidence_processor_row,wire_length_um,7.46633e+06
+coincidence_processor_row,wire_length_um,7.46637e+06
 sector,bench_cycles,25724
 sector,bench_singles_per_us,99.71
 sector,cell_area_um2,611890
