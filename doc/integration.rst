@@ -16,10 +16,14 @@ same ports, registers, clocks and constraints:
 The row levels' hand-off files carry the module names ``sector`` and
 ``coincidence_processor``, as the column levels' do, so a chip takes one of
 the two products. These notes give what the chip must provide around the
-block and what the block guarantees. Figures are from run r22 (commit
-d7ad87a), one ``make signoff`` that built all four levels from RTL and ended
-SIGNOFF PASS at each, except where another source is named. Earlier
-releases and what changed between them are in the run records (*Runs*).
+block and what the block guarantees. Figures are from runs r22 (commit
+d7ad87a) and r23 (commit 4325773), each a ``make signoff`` that ended
+SIGNOFF PASS at all four levels, except where another source is named. r23
+rebuilt both partitions and release 1.4's top byte for byte as r22's, and
+changed release 2.1's top only by five hold buffers of its detailed route
+and their wires. Except for the extra DRC rules (below), every figure named
+r22 was read again in r23 and is the same there. Earlier releases and what
+changed between them are in the run records (*Runs*).
 
 Outline and floorplan
 =====================
@@ -69,9 +73,9 @@ sign-off verdict and whether that run judged the copied GDS, and whether
 the netlist holds every placed cell of the layout. Any failed step stops
 the target.
 
-Neither hand-off set was written in r22. The model check that both targets
-begin with ran in r22's sign-off and passed for both products (*Timing
-models*, below).
+Both sets were written in r23. Each manifest records SIGNOFF PASS for
+every level, from the run that judged the same GDS and DEF as the set
+holds.
 
 =================================  ===============================================================
 File                               Use
@@ -120,7 +124,8 @@ The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
 clock-to-output of sampled ports of every interface, and of every AXI and
 scan port. A model may differ from the layout by max(20 ps, 2%) either way.
-In r22 all 4,752 compared arcs of the twelve models of each product passed.
+In r22 and again in r23 all 4,752 compared arcs of the twelve models of
+each product passed.
 
 Clocks
 ======
@@ -364,19 +369,15 @@ What was not run or not judged
   boxes and checks only their pins, spacing and shorts against them.
 - The kit's extra DRC rules, which are left out of ``make signoff`` for
   their run time (``make extra-drc-LEVEL`` runs them). In r22 they passed
-  on release 2.1's top, all nine parts of the deck with the latch-up rules
-  LU.c and LU.c1 at 0 errors, in 3,881 s. They were not run on release
-  1.4's top.
+  on release 2.1's top as r22 built it, all nine parts of the deck with
+  the latch-up rules LU.c and LU.c1 at 0 errors, in 3,881 s. They were not
+  run on release 1.4's top.
 - Release 1.4's top reads an antenna ratio of 195.3 by etch step on Metal4,
   at a scan flop's input in the spine beside sector 1 (r22). That is over
   the project's goal of 180 and under the kit's limit of 200, and
   sign-off's antenna check passes.
-- Release 2.1's flat timing reads a hold slack of +0.010 ns at the fast
-  corner, at the drain port's skid register (r22), under the project's goal
-  of +0.030 ns. It is positive, and every level's own hold passes at
-  sign-off.
-- ``signoff run --release`` passed on both partitions in r22 and was not
-  run on the tops.
+- ``signoff run --release`` passed on both partitions in r22 and on both
+  tops in r23. It was not run again on the partitions in r23.
 - Density rules were not checked. The block has no metal fill, and its
   rows hold filler cells only, so the chip's fill must keep out of the
   block or be checked with it.

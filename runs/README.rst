@@ -401,3 +401,13 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass; extra rules on the row top pass (3,881 s)
      - 611,890, 600,423, 1.044 and 1.061 million (cells)
+   * - r23
+     - 4325773
+     - all four levels
+     - make signoff (row top's detailed route and on again, the rest as r22's): four SIGNOFF PASS; own checks 30 of 31 (column top antenna); row flat hold +0.066; --release PASS on both tops (31 passed); both hand-off sets written
+     - +0.440, +0.423, +0.815, +1.408
+     - 0
+     - +0.088, +0.076, +0.063, +0.095
+     - not judged
+     - drc, lvs pass
+     - 611,890, 600,423, 1.044 and 1.061 million (cells)
