@@ -17,13 +17,15 @@ The row levels' hand-off files carry the module names ``sector`` and
 ``coincidence_processor``, as the column levels' do, so a chip takes one of
 the two products. These notes give what the chip must provide around the
 block and what the block guarantees. Figures are from runs r22 (commit
-d7ad87a) and r23 (commit 4325773), each a ``make signoff`` that ended
-SIGNOFF PASS at all four levels, except where another source is named. r23
-rebuilt both partitions and release 1.4's top byte for byte as r22's, and
-changed release 2.1's top only by five hold buffers of its detailed route
-and their wires. Except for the extra DRC rules (below), every figure named
-r22 was read again in r23 and is the same there. Earlier releases and what
-changed between them are in the run records (*Runs*).
+d7ad87a), r23 (commit 4325773) and r24 (a fresh clone of commit c93a15d),
+each a ``make signoff`` that ended SIGNOFF PASS at all four levels, except
+where another source is named. r23 rebuilt both partitions and release
+1.4's top byte for byte as r22's, and changed release 2.1's top only by
+five hold buffers of its detailed route and their wires. r24 built all four
+levels byte for byte as r23. Except for the extra DRC rules (below), every
+figure named r22 was read again in r23 and r24 and is the same there.
+Earlier releases and what changed between them are in the run records
+(*Runs*).
 
 Outline and floorplan
 =====================
@@ -73,9 +75,9 @@ sign-off verdict and whether that run judged the copied GDS, and whether
 the netlist holds every placed cell of the layout. Any failed step stops
 the target.
 
-Both sets were written in r23. Each manifest records SIGNOFF PASS for
-every level, from the run that judged the same GDS and DEF as the set
-holds.
+Both sets were written in r23 and in r24. Each manifest records SIGNOFF
+PASS for every level, from the run that judged the same GDS and DEF as the
+set holds.
 
 =================================  ===============================================================
 File                               Use
@@ -124,7 +126,7 @@ The model check times each model in a wrapper and the routed netlist with
 its SPEF under the same constraints, and compares setup, hold and
 clock-to-output of sampled ports of every interface, and of every AXI and
 scan port. A model may differ from the layout by max(20 ps, 2%) either way.
-In r22 and again in r23 all 4,752 compared arcs of the twelve models of
+In r22, r23 and r24 all 4,752 compared arcs of the twelve models of
 each product passed.
 
 Clocks
@@ -368,16 +370,15 @@ What was not run or not judged
 - DRC inside the kit's SRAMs. The sign-off command takes them as black
   boxes and checks only their pins, spacing and shorts against them.
 - The kit's extra DRC rules, which are left out of ``make signoff`` for
-  their run time (``make extra-drc-LEVEL`` runs them). In r22 they passed
-  on release 2.1's top as r22 built it, all nine parts of the deck with
-  the latch-up rules LU.c and LU.c1 at 0 errors, in 3,881 s. They were not
-  run on release 1.4's top.
+  their run time (``make extra-drc-LEVEL`` runs them). They passed on
+  release 2.1's top as r23 and r24 built it, all nine parts of the deck
+  with the latch-up rules LU.c and LU.c1 at 0 errors, in 3,737 s (r23).
+  They were not run on release 1.4's top.
 - Release 1.4's top reads an antenna ratio of 195.3 by etch step on Metal4,
   at a scan flop's input in the spine beside sector 1 (r22). That is over
   the project's goal of 180 and under the kit's limit of 200, and
   sign-off's antenna check passes.
-- ``signoff run --release`` passed on both partitions in r22 and on both
-  tops in r23. It was not run again on the partitions in r23.
+- ``signoff run --release`` passed at all four levels in r24.
 - Density rules were not checked. The block has no metal fill, and its
   rows hold filler cells only, so the chip's fill must keep out of the
   block or be checked with it.

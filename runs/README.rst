@@ -411,3 +411,13 @@ after the stage, in um2. Each run has a record beside this file.
      - not judged
      - drc, lvs pass
      - 611,890, 600,423, 1.044 and 1.061 million (cells)
+   * - r24
+     - c93a15d
+     - all four levels
+     - make signoff from a fresh clone, databases byte for byte r23's: four SIGNOFF PASS; own checks 30 of 31 (column top antenna); --release PASS at all four levels (30, 30, 31, 31); both hand-off sets written
+     - +0.440, +0.423, +0.815, +1.408
+     - 0
+     - +0.088, +0.076, +0.063, +0.095
+     - not judged
+     - drc, lvs pass; extra rules on the row top pass (r23's, the same layout, 3,737 s)
+     - 611,890, 600,423, 1.044 and 1.061 million (cells)

@@ -74,8 +74,13 @@ What was run
   cores each.
 - **Hand-off.** ``make THREADS=8 handoff`` and ``make THREADS=8
   PRODUCT=row handoff`` in the same clone.
-- Not run: the kit's extra DRC rules (neither top), and ``--release`` on
-  the partitions, which passed on the same partition layouts in r22.
+- **The kit's extra DRC rules on the row top**, ``make SIGNOFF_JOBS=4
+  extra-drc-coincidence_processor_row`` in the same clone once the build
+  was done: ``PASS  drc  3 of 3 items passed, 3737 s``, LU.c and LU.c1
+  with 0 errors.
+- Not run: the extra DRC rules on the column top, and ``--release`` on
+  the partitions, which passed on the same partition layouts in r22 (and
+  in r24).
 
 The partitions' and the column top's detailed route databases came out
 byte for byte as r22's (their finish stages did not run again), so their
