@@ -577,4 +577,4 @@ with legal input after release. Releases 1.4 and 2.1 carry the fixes.
        through the FIFO (specification, *Acceptance*).
      - ``make check-repairs``, singles at 9.999, 10.000 and 10.001 ns at
        the top and the partition, and just before a cclk edge at 10.001 ns
-       at the top
+       at both

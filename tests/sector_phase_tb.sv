@@ -297,17 +297,26 @@ module sector_phase_tb;
     counts[EARLY] = int'(value);
   endtask
 
-  task automatic send_singles(input string name, input int offset, input int outcome, input int phases [$]);
+  // Phases from half a period on are shown as the ps before the next cclk
+  // edge. A case that may go two ways names the second outcome in either.
+  int arrival_moved [3];
+
+  task automatic send_singles(input string name, input int offset, input int outcome, input int phases [$],
+                              input int either = -1);
     int counts_before [3];
     int counts_after [3];
     int moved [3];
     longint first;
     longint n;
     int arrival;
+    int allowed;
+    bit before_edge;
     string phase_list;
     string arrival_list;
+    string expected;
     bit wrong;
     read_single_counts(counts_before);
+    before_edge = phases[0] >= CCLK_PERIOD / 2;
 
     first = edge_count + 40;
     do begin
@@ -328,36 +337,56 @@ module sector_phase_tb;
       n = first + 4 * single;
       arrival = cycle_at(edge_time(n));
       schedule_single(n, 0, arrival + offset, 0, RAW_PROMPT);
-      phase_list = {phase_list, $sformatf(" %0d", phases[single])};
+      phase_list = {phase_list, $sformatf(" %0d", before_edge ? CCLK_PERIOD - phases[single] : phases[single])};
       arrival_list = {arrival_list, $sformatf(" %0d", arrival)};
     end
     wait (edge_count >= first + 4 * (phases.size() - 1));
     repeat (60) @(posedge cclk);
     read_single_counts(counts_after);
 
-    wrong = 1'b0;
+    allowed = 0;
     for (int index = 0; index < 3; index++) begin
       moved[index] = counts_after[index] - counts_before[index];
-      wrong |= moved[index] != ((index == outcome) ? phases.size() : 0);
+      arrival_moved[index] = moved[index];
+      if (index == outcome || index == either) begin
+        allowed += moved[index];
+      end
+    end
+    wrong = allowed != phases.size() || moved[ACCEPTED] + moved[LATE] + moved[EARLY] != phases.size();
+    expected = outcome_names[outcome];
+    if (either >= 0) begin
+      expected = {expected, " or ", outcome_names[either]};
     end
     arrival_cases++;
-    $display("arrival %0d ps, %s, w3 edges%s ps after a cclk edge, core_time%s: %0d accepted, %0d late, %0d early, %s",
-             sclk_period, name, phase_list, arrival_list, moved[ACCEPTED], moved[LATE], moved[EARLY],
-             wrong ? $sformatf("expected %0d %s: FAIL", phases.size(), outcome_names[outcome]) : "as expected");
+    $display("arrival %0d ps, %s, w3 edges%s ps %s a cclk edge, core_time%s: %0d accepted, %0d late, %0d early, %s",
+             sclk_period, name, phase_list, before_edge ? "before" : "after", arrival_list, moved[ACCEPTED],
+             moved[LATE], moved[EARLY], wrong ? $sformatf("expected %0d %s: FAIL", phases.size(), expected)
+             : "as expected");
     if (wrong) begin
       arrival_failures++;
-      arrival_wrong = {arrival_wrong, $sformatf("; %s at%s ps: %0d accepted, %0d late, %0d early", name, phase_list,
-                                                moved[ACCEPTED], moved[LATE], moved[EARLY])};
+      arrival_wrong = {arrival_wrong, $sformatf("; %s at%s ps%s: %0d accepted, %0d late, %0d early", name, phase_list,
+                                                before_edge ? " before" : "", moved[ACCEPTED], moved[LATE],
+                                                moved[EARLY])};
       fail($sformatf("arrival %s at %0d ps: accepted %0d, late %0d, early %0d", name, sclk_period,
                      moved[ACCEPTED], moved[LATE], moved[EARLY]));
     end
   endtask
+
+  function automatic string lateness_name(int offset);
+    return (offset < 0) ? $sformatf("%0d late", -offset) : $sformatf("%0d early", offset);
+  endfunction
 
   // run
   initial begin
     int period;
     int train [$];
     int offsets [2] = '{-41, 16};
+    int train_before [$];
+    int bounds [4];
+    int bound_outcomes [4];
+    int measured_exact;
+    int measured_more;
+    string before_note;
     errors = 0;
     arrival_cases = 0;
     arrival_failures = 0;
@@ -390,8 +419,37 @@ module sector_phase_tb;
         end
       end
     end
-    $display("SUMMARY arrival on the partition's link at %0d ps: %0d of %0d cases as the rules say%s", period,
-             arrival_cases - arrival_failures, arrival_cases, arrival_wrong);
+
+    // Just before a cclk edge on the link at 10.001 ns, 17 to 1 ps before it
+    // in a train and 4, 3 and 2 ps alone. Singles 39 and 41 late, and 16 and
+    // 18 early, hold the measured lateness to the true one or one more.
+    // Those 40 late and 17 early show which of the two it is.
+    before_note = "";
+    if (period == 10_001) begin
+      train_before = '{9_983, 9_987, 9_991, 9_995, 9_999};
+      bounds = '{-41, -39, 16, 18};
+      bound_outcomes = '{LATE, ACCEPTED, ACCEPTED, EARLY};
+      foreach (bounds[index]) begin
+        send_singles($sformatf("%s, train", lateness_name(bounds[index])), bounds[index], bound_outcomes[index],
+                     train_before);
+      end
+      foreach (bounds[index]) begin
+        for (int phase = 9_996; phase <= 9_998; phase++) begin
+          send_singles($sformatf("%s, alone", lateness_name(bounds[index])), bounds[index], bound_outcomes[index],
+                       '{phase});
+        end
+      end
+      send_singles("40 late, train", -40, ACCEPTED, train_before, LATE);
+      measured_exact = arrival_moved[ACCEPTED];
+      measured_more = arrival_moved[LATE];
+      send_singles("17 early, train", 17, EARLY, train_before, ACCEPTED);
+      measured_exact += arrival_moved[EARLY];
+      measured_more += arrival_moved[ACCEPTED];
+      before_note = $sformatf({"; before a cclk edge, 40 late and 17 early measured exactly %0d times, ",
+                               "one more %0d times"}, measured_exact, measured_more);
+    end
+    $display("SUMMARY arrival on the partition's link at %0d ps: %0d of %0d cases as the rules say%s%s", period,
+             arrival_cases - arrival_failures, arrival_cases, arrival_wrong, before_note);
 
     if (errors > 0) begin
       $display("SECTOR PHASE FAIL: %0d errors", errors);
@@ -403,7 +461,7 @@ module sector_phase_tb;
 
   // watchdog
   initial begin
-    #(longint'(400_000) * CCLK_PERIOD);
+    #(longint'(600_000) * CCLK_PERIOD);
     $display("SECTOR PHASE FAIL: the run did not end");
     $fatal(1, "SECTOR PHASE FAIL");
   end
