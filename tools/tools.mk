@@ -7,6 +7,12 @@ SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# RTL lint: refuses undriven and multiply driven signals, loops, latches
+# and logic that tools build differently. The clock gate is read as a black
+# box, and the kit's cell and memory models as given, without judging.
+LINT_RUN = $(SYNTH_TOOL) lint --rules chip --portable --no-latches --blackbox clock_gate
+lint_models = $(addprefix --ours ,$(1))
+
 # place and route, and its abstract views
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
