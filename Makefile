@@ -549,6 +549,19 @@ eco-sources: $(PATCHED_SOURCES)/applied
 check-repairs: $(PATCHED_SOURCES)/applied
 	scripts/run_repair_checks --rtl rtl --rtl $(PATCHED_SOURCES)/rtl --build $(BUILD)/checks/repairs
 
+# RTL lint of the partition, the top and the tops' sources with the end
+# bins. It fails on a signal that is read and has no driver, which no
+# output shows where the simulator reads it as 0.
+LINT_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+  $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(addsuffix .v,$(SRAMS_sector) $(SRAMS_coincidence_processor)))
+.PHONY: lint
+lint: $(PATCHED_SOURCES)/applied
+	$(LINT_RUN) --top $(PARTITION) $(call lint_models,$(LINT_MODELS)) $(RTL_FILES)
+	$(LINT_RUN) --top $(TOP) $(call lint_models,$(LINT_MODELS)) $(RTL_FILES)
+	$(LINT_RUN) --top $(TOP) $(call lint_models,$(LINT_MODELS)) $(PATCHED_RTL)
+
 # synthesis of the patched RTL, with the same script and settings
 PATCHED_RTL = $(sort $(wildcard $(PATCHED_SOURCES)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(PATCHED_SOURCES)/rtl/*.sv)))
 
